@@ -13,28 +13,49 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
 
-  // STUCK BIT INJECTION
+  // FAULT INJECTION
   // +stuck_mem=TEXT selects every instance whose path contains TEXT,
   // +stuck_bit=N and +stuck_value=V give the bit and its value.
+  // +couple_mem=TEXT, +couple_row=A and +couple_bit=N make a rising write of
+  // bit N in row A force bit N of row A + 1 to 1.
   string       stuck_text;
+  string       couple_text;
   string       path;
   int          stuck_bit;
   int          stuck_value;
+  int          couple_row;
+  int          couple_bit;
   logic        stuck_on;
+  logic        couple_on;
+
+  function automatic logic path_has(input string text);
+    logic found;
+    found = 1'b0;
+    for (int start = 0; start + text.len() <= path.len(); start++) begin
+      if (path.substr(start, start + text.len() - 1) == text) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
 
   initial begin
     stuck_on = 1'b0;
+    couple_on = 1'b0;
     stuck_bit = 0;
     stuck_value = 0;
+    couple_row = 0;
+    couple_bit = 0;
     path = $sformatf("%m");
     if ($value$plusargs("stuck_mem=%s", stuck_text)) begin
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
       void'($value$plusargs("stuck_value=%d", stuck_value));
-      for (int start = 0; start + stuck_text.len() <= path.len(); start++) begin
-        if (path.substr(start, start + stuck_text.len() - 1) == stuck_text) begin
-          stuck_on = 1'b1;
-        end
-      end
+      stuck_on = path_has(stuck_text);
+    end
+    if ($value$plusargs("couple_mem=%s", couple_text)) begin
+      void'($value$plusargs("couple_row=%d", couple_row));
+      void'($value$plusargs("couple_bit=%d", couple_bit));
+      couple_on = path_has(couple_text);
     end
   end
 
@@ -48,9 +69,20 @@ module fakeregfile_128x64 (
   endfunction
 
   // WRITE PORT
+  logic [63:0] written;
+
+  always_comb begin
+    written = apply_stuck((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in));
+  end
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= apply_stuck((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in));
+      mem[waddr_in] <= written;
+      if (couple_on && (int'(waddr_in) == couple_row) && (couple_row < 127)) begin
+        if (!mem[waddr_in][couple_bit] && written[couple_bit]) begin
+          mem[waddr_in + 7'd1][couple_bit] <= 1'b1;
+        end
+      end
     end
   end
 

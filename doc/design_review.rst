@@ -1,0 +1,187 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was read against the plan later. Each finding below has
+its failing case, its severity, the fix that is now in the specification, and
+the test or run that covers it. The testbench runs are named by their
+``+test=`` plusarg. A status of open means that the covering test or run has
+not passed yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - O1
+     - Beats passed on at the NAND bus rate hold an engine 720 cycles a load,
+       so four engines give 2.97 codewords per 1,200 cycles.
+     - serious
+     - The interface states that a codeword's beats come back to back once
+       started. Gaps are allowed and cost throughput.
+     - ``workload`` (rate, back to back), ``stalls`` (random gaps, data only)
+     - open
+   * - O2
+     - A later symbol of one check reads a syndrome that an earlier symbol's
+       change has not reached, so decisions depend on pipeline depth.
+     - serious
+     - Spacing rule on the shifts with ``K_f = 8`` steps. The specification
+       fixes the fast-mode step order, and the model checks the rule.
+     - model code-rule check, ``workload`` and ``soft`` against the model
+     - open
+   * - O3
+     - At a layer boundary a check reads a message that the other layer has
+       not written yet (d = 1 with checks 127 and 0).
+     - serious
+     - Ordering rule on ``d[c]`` for ``LANES`` 2 and 4, checked by the model
+       with one slot of margin.
+     - model code-rule check, ``minmax`` against the model, memory model
+       collision check in every run
+     - open
+   * - O4
+     - A lane writing in reverse order reads and writes one message word in
+       one cycle.
+     - serious
+     - Every edge is written exactly two slots after its read, in read order.
+     - memory model ``$error`` on a same-word read and write, in every run
+     - open
+   * - O5
+     - One min-max codeword holds an engine while 64 more codewords of its
+       channel return, so a sequence number is used twice.
+     - serious
+     - The dispatcher holds a channel while its next sequence number is in an
+       engine. Iteration limits fit the 5-bit status field.
+     - ``minmax`` (long codeword among fast ones on one channel)
+     - open
+   * - M1
+     - BIST started while an engine is busy overwrites a codeword in flight.
+     - serious
+     - The start command stops dispatch, and each engine starts when idle.
+     - ``bist`` (start in mid-traffic)
+     - open
+   * - M2
+     - A limit changing in the cycle a codeword starts is sampled torn.
+     - serious
+     - Core-domain copies loaded by a handshake, sampled at codeword start.
+     - ``fail`` (ring writes during traffic), crossings check
+     - open
+   * - M3
+     - A core reset at beat 70 leaves the loader out of step with the
+       sequencer.
+     - serious
+     - Channels discard beats up to a first beat after reset, a wrong beat
+       count returns the codeword failed, and sequence numbers restart.
+     - ``reset_core``
+     - open
+   * - M4
+     - The first ring beat after ``ring_rst_n`` reaches a node still in reset.
+     - serious
+     - ``ring_rst_n`` is registered at the pin and travels with the data.
+     - ``reset_ring``
+     - open
+   * - M5
+     - Scan and reset ports are unconstrained in ``func`` and ``bist``.
+     - minor
+     - Scan ports get 400 ps in ``func`` and ``bist``, ``rst_n`` a maximum
+       delay with the hold check cut.
+     - ``signoff run --early`` in CI on every mode
+     - open
+   * - B1
+     - East-west wires run only in the bands between memory rows, about 750
+       tracks a band against about 890 nets if the lanes sat in the east
+       strip.
+     - serious
+     - Column logic beside its memory, lanes and syndrome in the bands, only
+       port and control logic in the east strip.
+     - global route of the first engine floorplan with its congestion map
+     - open
+   * - B2
+     - Memory input hold of 50 ps on about 2,200 pins needs about 10,000 hold
+       buffers per engine with aligned clocks.
+     - serious
+     - Memory clock pins taken about 60 ps earlier than their pin registers,
+       posterior masks tied high, two mask registers per message memory.
+     - hold at FF after clock tree synthesis, hold-buffer count in the run
+       record
+     - open
+   * - B3
+     - The memories draw 324 mW in ``bist`` and the top drop can reach 3.2%.
+     - serious
+     - Drop split 0.6% engine and 2.4% top, bumps modelled on the pad, M8 and
+       M9 sized from a grid-only analysis.
+     - grid-only IR analysis of the top floorplan, ``ir`` in ``func`` and
+       ``bist``
+     - open
+   * - B4
+     - The plan's registers fill six chains of 1,400 and the outline beyond
+       52%.
+     - serious
+     - Seven chains per engine, about 9,200 engine flops, outline about
+       160 x 146 um.
+     - flop count at first synthesis, scan-shift simulation of every chain
+     - open
+   * - B5
+     - March C- at one operation a cycle takes 8,960 cycles for seven
+       backgrounds.
+     - serious
+     - Read-then-write elements overlap the two ports, about 5,450 cycles.
+     - ``bist`` (``FIGURE bist_cycles`` against the goal of 6,000)
+     - open
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Min-max stops at a zero syndrome while edges read before that point
+       are still to be written, and one of them changes a decision, so a
+       non-codeword is sent as a success.
+     - serious
+     - At a zero syndrome reads stop, the edges in flight are written, and
+       the syndrome is tested again before unload. Reads resume when it is
+       not zero. The rule is exact at slot level in the specification and
+       the model.
+     - model test of the pause rule, ``minmax`` against the model
+     - open
+   * - R2
+     - In the overlapped march a coupling fault from row ``a`` to ``a + 1``
+       hides, because row ``a + 1`` is read while row ``a`` is written.
+     - serious
+     - The first background runs in the order 0, 2, ..., 126, 1, 3, ..., 127
+       and its exact reverse.
+     - ``bist_coupling`` (memory model coupling fault from row 5 to row 6)
+     - open
+   * - R3
+     - A core reset alone returns the core copies of the configuration to
+       their defaults while the ring still reads back the written values.
+     - serious
+     - After ``rst_n`` the core reloads every copy through the handshake
+       before the first dispatch.
+     - ``reset_core`` (limit written before the reset still in use after it)
+     - open
+   * - R4
+     - The registers of four lanes do not fit seven chains of 1,400 with one
+       chain taken by the ring domain.
+     - serious
+     - Two lanes, flop budgets per unit, and ring flops on a core chain
+       through a lockup latch inside the engine.
+     - flop count at first synthesis, chain lengths from the scan stitch
+     - open
