@@ -234,7 +234,7 @@ A packet is two beats with ``ring_in_valid`` high in consecutive cycles:
      - 1 read, 0 write
    * - header
      - 14:12
-     - node: 0 top, 4 + engine number for an engine, 7 every engine (write only)
+     - node: 0 top, 4 + engine number for an engine, 3 every engine (write only)
    * - header
      - 11:8
      - 0
@@ -252,6 +252,15 @@ the response from ``ring_out`` and needs no other knowledge of the latency.
 A packet to a node that does not exist, or a read of an unused address,
 returns its data beat as zero. Packets are separated by at least one idle
 beat. Between packets, ``ring_out_valid`` is low.
+
+- The top node clears the data beat of every read, and the owning node fills
+  it in. A write to nodes 1 and 2 returns zero data. Any other write returns
+  its data unchanged.
+- A header with bits 11:8 not zero names an unused address. It reads as
+  zero, and a write to it has no effect.
+- A packet that is in flight when ``ring_rst_n`` is asserted is dropped. The
+  pins never show a cut packet. ``ring_out_valid`` stays low from the third
+  edge of ``ring_rst_n`` until the reset has gone round the ring.
 
 Top node registers (node 0):
 
@@ -280,7 +289,7 @@ Top node registers (node 0):
      - 0
      - [3:0] done per engine, [7:4] fail per engine, [8] all four done
 
-Engine node registers (node 4 + engine number, or 7 for all engines):
+Engine node registers (node 4 + engine number, or 3 for all engines):
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +339,12 @@ A write of 1 to CONTROL[0] in node 0 starts BIST. The top stops dispatch.
 Each engine starts its march when it has no codeword and is then busy to the
 dispatcher until the march is done. A codeword that arrives meanwhile waits at
 its stream, and a codeword in flight is finished first. BIST_STATUS and each
-engine's BIST_RESULT are cleared by the start and set when the march ends.
+engine's BIST_RESULT read zero from the start write on and are set when the
+march ends. A start written while an earlier start is still crossing into the
+core, or while the core is in reset, is delivered afterwards. A start is
+ignored by an engine whose march is running. With several memories failing in
+one cycle, the lowest index is reported, and the index reads zero when the
+march passes.
 Dispatch resumes when all four engines are done, unless CONTROL[1] holds it.
 From the start command in an idle block to the last engine's done is at most
 6,000 ``clk`` cycles.
@@ -349,6 +363,11 @@ offered after ``rst_n`` rises is taken as soon as ``chanN_ready`` rises.
 registers of all nodes to the values above, and not their core copies. A
 packet that starts in the first ``ring_clk`` cycle after ``ring_rst_n`` rises
 is handled.
+
+At power-up the ring registers are undefined until ``ring_rst_n`` reaches
+them, and a ring reset alone does not reload the core copies. ``rst_n`` must
+therefore rise at least 16 ``ring_clk`` cycles after ``ring_rst_n`` is first
+asserted, so that the reload after the core reset reads the reset values.
 
 Engine ports
 ============

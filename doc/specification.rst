@@ -232,7 +232,7 @@ visits. The update of one symbol ``(c, r)`` with vector ``P`` and decision
 2. For each layer with ``S_L != 0``, the target is
    ``t_L = z xor (S_L * inv(h_L[c]))``, the value that would satisfy that
    check. Let ``n`` be the number of failed layers (0, 1 or 2).
-3. ``Q[z] = min(15, P[z] + 2n)``. For each failed layer,
+3. ``Q[z] = min(15, P[z] + n)``. For each failed layer,
    ``Q[t_L] = max(0, Q[t_L] - 2)``, applied twice when both targets are
    equal. Other entries are unchanged.
 4. ``m = min Q``, ``P' = Q - m`` entry by entry.
