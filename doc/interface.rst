@@ -170,7 +170,13 @@ measured so.
 - Each channel numbers its codewords 0, 1, 2, ... 63, 0, ... in arrival
   order, from 0 after ``rst_n``. The number is in ``dec_status[6:1]``.
 - When both channels wait for the only free engine, they are served in turn
-  (round-robin, channel 0 first after reset).
+  (round-robin, channel 0 first after reset). The priority changes after
+  every cycle in which exactly one channel is granted. With two free engines
+  both channels start at once, and the channel with priority takes the engine
+  of lower number. Free engines are taken lowest number first.
+- Every beat up to ``chanN_last`` goes to the engine, so a codeword of wrong
+  length is not cut by the top. A waiting codeword can have up to four beats
+  taken into its stream FIFO before ``chanN_ready`` falls.
 - A channel is held while its next sequence number still belongs to a
   codeword in an engine, so a number is never in use twice.
 
@@ -353,7 +359,10 @@ Reset
 =====
 
 ``rst_n`` low for at least 16 ``clk`` cycles resets the core logic of the top
-and the engines. The ring keeps forwarding. Codewords in flight are dropped
+and the engines. ``chanN_ready`` and ``dec_valid`` are low from the second
+``clk`` edge after ``rst_n`` falls, and beats taken at the first two edges are
+dropped. ``chanN_ready`` rises at the fourth edge after ``rst_n`` rises, or
+later while the engines reload their configuration. The ring keeps forwarding. Codewords in flight are dropped
 in both directions, ``dec_valid`` can fall without ``dec_last``, and sequence
 numbers restart at 0. While the reset is in effect and until the block is
 ready again, ``chanN_ready`` and ``dec_valid`` are low. The first beat
@@ -479,7 +488,11 @@ Load bus
 --------
 
 The top sends a codeword to an engine only while the engine's ``rt_idle`` is
-high, and ``rt_idle`` falls within two cycles of the first beat. The engine
+high, and ``rt_idle`` falls within two cycles of the first beat. An engine
+gets no new codeword or BIST start until the last beat of its previous
+codeword has left the top's return buffer. ``ld_bist_start`` is sent only
+while ``rt_idle`` is high, and the top then waits for ``rt_bist_done`` to fall
+and rise again. The engine
 takes a beat in every cycle with ``ld_valid`` high. ``ld_tag`` and
 ``ld_soft`` are valid with ``ld_first``.
 
