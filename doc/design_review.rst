@@ -72,7 +72,7 @@ First review
      - A limit changing in the cycle a codeword starts is sampled torn.
      - serious
      - Core-domain copies loaded by a handshake, sampled at codeword start.
-     - ``fail`` (ring writes during traffic), crossings check
+     - ``fail`` (LIMITS rewritten during traffic), crossings check
      - open
    * - M3
      - A core reset at beat 70 leaves the loader out of step with the
@@ -167,7 +167,8 @@ Second review
      - serious
      - The first background runs in the order 0, 2, ..., 126, 1, 3, ..., 127
        and its exact reverse.
-     - ``bist_coupling`` (memory model coupling fault from row 5 to row 6)
+     - ``bist_fault`` (memory model coupling fault from row 5 to row 6 of
+       ``msg[3]`` in ``u_engine_se``)
      - open
    * - R3
      - A core reset alone returns the core copies of the configuration to

@@ -327,7 +327,8 @@ Configuration
 
 Each register that the core uses (CONTROL[1], LIMITS) has a copy in the core
 domain. When a ring write to it ends, the ring node starts a request and
-acknowledge handshake that loads the copy. An engine samples its LIMITS copy
+acknowledge handshake that loads the copy. The copy is loaded within 10 ``ring_clk``
+cycles after the write packet leaves ``ring_out``. An engine samples its LIMITS copy
 when a codeword starts, so a write during traffic applies to the next
 codeword the engine starts and never to one in flight. A write that ends
 while an earlier load is still in its handshake is loaded after it. Writing

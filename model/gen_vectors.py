@@ -13,7 +13,7 @@ MAX_ATTEMPTS = 2000
 MIN_MAX_ERRORS = 6
 MIN_MAX_SEARCH_LIMIT = 4
 FAIL_ERRORS = 24
-FAIL_MIN_MAX_LIMIT = 2
+FAIL_MIN_MAX_LIMIT = 8
 
 # WORKLOAD PLAN
 # (flipped bits, fast-mode iterations wanted)
