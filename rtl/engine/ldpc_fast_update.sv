@@ -91,9 +91,10 @@ module ldpc_fast_update
   endfunction
 
   // STEP COUNTER
-  // Stage k of the pipeline holds step (step - k): reads in stage 0,
-  // syndrome and sort in stage 3, second read in stage 3, new decision in
-  // stage 5, writes in stage 6.
+  // Stage k of the pipeline holds step (step - k). First reads are issued
+  // in stage 0; stage 3 reads the syndromes, feeds the sorter and reads the
+  // posterior word again; stage 5 makes the new decision and stage 6
+  // writes.
   logic       running;
   logic [8:0] step;
   logic       reading;
@@ -131,6 +132,7 @@ module ldpc_fast_update
   logic write_group;
 
   assign read_group = step[0];
+
   // The group selects of stages 3 and 6 have registers of their own,
   // because each drives every data mux of its stage. The step moves on
   // every cycle while running, so stage 3 next holds the group of step[0]
