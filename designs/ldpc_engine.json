@@ -13,6 +13,7 @@
     "rtl/engine/ldpc_minmax_lane.sv",
     "rtl/engine/ldpc_mode_control.sv",
     "rtl/engine/ldpc_ring_node.sv",
+    "rtl/engine/ldpc_min_finder.sv",
     "rtl/engine/ldpc_sorter.sv",
     "rtl/engine/ldpc_sram_128x64.sv",
     "rtl/engine/ldpc_syndrome.sv",

@@ -431,9 +431,11 @@ Units
      - ``ldpc_gf_mul_const``, ``ldpc_gf_permute``
      - multiplication by a coefficient, permutation of a 16-entry vector
    * - candidate sorter
-     - ``ldpc_sorter``
-     - minimum and four best (symbol, value) pairs of a 16-entry vector,
-       pipelined; the same instances serve fast mode and the lanes
+     - ``ldpc_sorter``, ``ldpc_min_finder``
+     - four best (symbol, value) pairs of a 16-entry vector in two cycles.
+       The ``2 * LANES`` sorters of the lanes also serve the first fast-mode
+       symbols of a step. The other fast-mode symbols need only the minimum
+       and its symbol, which a comparison tree of the same latency gives
    * - syndrome check
      - ``ldpc_syndrome``
      - 256 syndromes, rotating, with the zero test
@@ -475,7 +477,8 @@ write masks are tied high. A read and a write of one address requested in
 the same cycle never happen; the memory model returns X for such a read, and
 the testbench treats that as a failure.
 
-Memory port use:
+Memory port use (fast mode reads the message words for the current
+decisions, which can differ from the lowest zero of a vector):
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +501,7 @@ Memory port use:
    * - fast mode
      - 9
      - 9
-     - 0
+     - 5 or 4
      - 5 or 4 halves
    * - min-max
      - ``LANES``

@@ -342,8 +342,8 @@ module ldpc_engine
   logic [LANES*32-1:0]   lane_in_half;
   logic [LANES*64-1:0]   lane_sort_a_vector;
   logic [LANES*64-1:0]   lane_sort_b_vector;
-  logic [9*16-1:0]       sort_symbols;
-  logic [9*16-1:0]       sort_values;
+  logic [2*LANES*16-1:0] sort_symbols;
+  logic [2*LANES*16-1:0] sort_values;
   logic [LANES-1:0]      lane_out_valid;
   logic [LANES-1:0]      lane_out_layer;
   logic [LANES*5-1:0]    lane_out_column;
@@ -386,28 +386,37 @@ module ldpc_engine
     );
   end
 
+  // SORTERS
+  // The lanes share the first 2 * LANES sorters with fast mode. The other
+  // fast-mode symbols need only the minimum and its symbol, which a
+  // comparison tree gives at a fifth of a sorter's cells.
   for (genvar i = 0; i < 9; i++) begin : g_sorter
-    logic [63:0] sort_input;
-
     if (i < 2 * LANES) begin : g_shared
+      logic [63:0] sort_input;
+
       if (i % 2 == 0) begin : g_a
         assign sort_input = fast_active ? fast_sort_vector[64*i +: 64] : lane_sort_a_vector[64*(i/2) +: 64];
       end else begin : g_b
         assign sort_input = fast_active ? fast_sort_vector[64*i +: 64] : lane_sort_b_vector[64*(i/2) +: 64];
       end
+
+      ldpc_sorter u_sorter (
+        .clk         (clk),
+        .in_vector   (sort_input),
+        .out_symbols (sort_symbols[16*i +: 16]),
+        .out_values  (sort_values[16*i +: 16])
+      );
+
+      assign sort_best_symbol[4*i +: 4] = sort_symbols[16*i +: 4];
+      assign sort_best_value[4*i +: 4] = sort_values[16*i +: 4];
     end else begin : g_fast
-      assign sort_input = fast_sort_vector[64*i +: 64];
+      ldpc_min_finder u_min_finder (
+        .clk        (clk),
+        .in_vector  (fast_sort_vector[64*i +: 64]),
+        .out_symbol (sort_best_symbol[4*i +: 4]),
+        .out_value  (sort_best_value[4*i +: 4])
+      );
     end
-
-    ldpc_sorter u_sorter (
-      .clk         (clk),
-      .in_vector   (sort_input),
-      .out_symbols (sort_symbols[16*i +: 16]),
-      .out_values  (sort_values[16*i +: 16])
-    );
-
-    assign sort_best_symbol[4*i +: 4] = sort_symbols[16*i +: 4];
-    assign sort_best_value[4*i +: 4] = sort_values[16*i +: 4];
   end
 
   // LANE WRITES
