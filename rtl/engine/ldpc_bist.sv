@@ -11,7 +11,7 @@ module ldpc_bist (
   output logic [6:0]        mem_read_address,
   output logic              mem_write,
   output logic [6:0]        mem_write_address,
-  output logic [63:0]       mem_write_data,
+  output logic [3*64-1:0]   mem_write_data,   // one equal copy per memory row
   input  logic [27*64-1:0]  mem_read_data
 );
 
@@ -136,7 +136,9 @@ module ldpc_bist (
 
   always_ff @(posedge clk) begin
     mem_write_address <= mem_read_address;
-    mem_write_data <= background_word(request_background, pending_inverted);
+    for (int row = 0; row < 3; row++) begin
+      mem_write_data[64*row +: 64] <= background_word(request_background, pending_inverted);
+    end
   end
 
   // COMPARE PIPELINE

@@ -114,7 +114,7 @@ module ldpc_engine
   logic [6:0]        bist_read_address;
   logic              bist_write;
   logic [6:0]        bist_write_address;
-  logic [63:0]       bist_write_data;
+  logic [3*64-1:0]   bist_write_data;   // south, middle and north rows
   logic [27*64-1:0]  capture;            // post[0..17] then msg[0..8]
 
   ldpc_bist u_bist (
@@ -541,7 +541,7 @@ module ldpc_engine
         read_address = bist_read_address;
         write_enable = bist_write;
         write_address = bist_write_address;
-        write_data = bist_write_data;
+        write_data = bist_write_data[64*(c / 9 * 2) +: 64];
       end else if (fast_active) begin
         read_enable = fast_post_read[c];
         read_address = fast_post_read_row[7*c +: 7];
@@ -593,7 +593,7 @@ module ldpc_engine
         read_address = bist_read_address;
         write_enable = bist_write;
         write_address = bist_write_address;
-        write_data = bist_write_data;
+        write_data = bist_write_data[64 +: 64];
         write_half = 2'b11;
       end else if (fast_active) begin
         read_enable = fast_msg_read[j];
