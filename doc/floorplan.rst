@@ -29,8 +29,8 @@ that a copy placed at the top keeps its pins and rows on track.
      - 0.432
      - common multiple of the site and the M5 pitch
    * - engine corner in y
-     - 2.16
-     - common multiple of the row and the M4 pitch
+     - 0.048
+     - M4 pitch, which the engine's pins use
 
 Engine
 ======
@@ -38,12 +38,15 @@ Engine
 Outline
 -------
 
-The engine holds 27 memories of 8.36 x 33.6 um, 7,584 um2 in all. The
-specification plans about 26,000 cells and at most 9,240 flops. With scan
-flops at 0.36 um2 and the other cells near 0.07 um2 on average, cells and taps
-come to about 4,500 um2. At the target utilization of 52% (cells, taps and
-memories over the core) the core needs about 23,300 um2. We take 160.272 x
-146.88 um, a ratio of 1.09, so that one set of pin budgets holds for the
+The engine holds 27 memories of 8.36 x 33.6 um, 7,584 um2 in all. The first
+plan took about 26,000 cells and 4,500 um2 of cells and taps, and gave an
+outline of 160.272 x 146.88 um. The first synthesis of the full RTL gave about
+80,000 cells, and the placed engine filled 79% of that core, with a global
+route that overflowed in both bands and in the pin channels (run record
+``engine_first_place``). We therefore size the outline from the synthesized
+engine instead. With about 9,500 um2 of cells and taps after placement at the
+second synthesis, 52% of the core needs about 33,400 um2. We take 191.808 x
+174.96 um, a ratio of 1.10, so that one set of pin budgets holds for the
 plain and the mirrored copies. The rows stop 0.54 um short of the south and
 north edges, where the outermost rails would lose their vias to the straps.
 
@@ -62,20 +65,22 @@ and the middle row halfway, which leaves two equal bands.
    * - item
      - value
    * - rows (y, um)
-     - 0.576, 56.64, 112.704
+     - 0.576, 70.704, 140.784
    * - each band
-     - 22.46 um
+     - 36.5 um
    * - east-west tracks per band
-     - 624 on M2 and 468 on M4, about 820 after the 25% routing margin
+     - about 1,010 on M2 and 760 on M4, about 1,330 after the 25% routing
+       margin
 
 Memory ``k`` of a row sits in pair ``k / 2``. The even memory of a pair is
 mirrored (MY), so that the pins of both face one channel, and memory 8 stands
 alone with its pins toward the east strip. Pairs stand back to back, since
-their backs carry no pins. A pair with its channel is 25.9 um wide, so the
-four pairs and the single memory take 111.96 um and leave a strip of 48.3 um
-along the east edge. The pin channel is 9.18 um, wider than the 7 um of the
-first plan, because the strip needs only about 40 um and the channels hold the
-column logic and the memory input registers with their hold buffers.
+their backs carry no pins. A pair with its channel is 29.68 um wide, so the
+four pairs and the single memory take 127.08 um and leave a strip of 64.7 um
+along the east edge. The pin channel is 12.96 um, wider than the 7 um of the
+first plan, because the channels hold the column logic and the memory input
+registers with their hold buffers, and the first global route overflowed
+there.
 
 Every memory has a keep-out of 0.54 um on each side. It keeps cells off its
 pins and off the M4 supply pins at its south and north edges, and it is both
@@ -87,7 +92,7 @@ Pins
 The engine has 219 signal pins, all on the east edge on M4 at a pitch of
 0.432 um (nine tracks). From south to north they come in five groups with
 1.728 um between groups: load bus (76), clocks and resets (5), ring (36), test
-(16) and return bus (86). The groups take 101.5 um of the 146.88 um edge. The
+(16) and return bus (86). The groups take 101.5 um of the 174.96 um edge. The
 core clock pin stands at mid-edge, where the top's clock trunk arrives, so
 the load group lies below the middle and the larger groups above it.
 
@@ -114,63 +119,61 @@ Outline
    * - engines
      - ``u_engine_sw`` and ``u_engine_nw`` at R0, ``u_engine_se`` and
        ``u_engine_ne`` at MY
-   * - margin at the die edges
+   * - channel at the die edges
      - 4.32
    * - spine
      - 40.176
    * - gap between south and north engines
-     - 10.8
+     - 10.08
    * - die
-     - 369.36 x 313.2 (1.18:1)
+     - 369.36 x 312.48 (1.18:1)
 
-The margins and the gap are the only plain channels, and both are under
-12 um. The spine holds the top's logic. Every engine's pin edge faces it, in
-the same order from south to north on both sides.
+The edge channels and the gap are the only plain channels, and both are
+under 12 um. The spine holds the top's logic. Every engine's pin edge faces
+it, in the same order from south to north on both sides, so the register
+stage beside each engine's pins lies in the spine next to them.
 
 Pins
 ----
 
+South and north pins stand on every third M5 track (0.144 um) and the west
+pins on every second M4 track (0.096 um).
+
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - edge and layer
-     - pitch (um)
+   * - edge
+     - pins, west to east or south to north
      - span (um)
-   * - ``bm_wr_in``, ``bm_wr_out`` (288 each)
-     - south and north, M7, bit 0 to the west
-     - 0.128
-     - 36.9
-   * - ``chan0_``, ``clk``, ``chan1_`` (139)
-     - south, M5
-     - 0.24
-     - 33.4
-   * - ``dec_`` (83)
-     - north, M5
-     - 0.24
-     - 19.9
-   * - ring, reset and test (95)
-     - west, pairs on M4 and M6
-     - 0.192 a pair
-     - 9.1
+   * - south
+     - ``chan0_``, ``bm_wr_in[0..143]``, ``clk`` at the centre,
+       ``bm_wr_in[144..287]``, ``chan1_``
+     - 63.8
+   * - north
+     - ``dec_`` control and low data, ``bm_wr_out[0..287]``, high data and
+       status
+     - 54.6
+   * - west
+     - reset and test, scan outputs, ring, centred on the gap
+     - 9.7
 
-The passing bus runs straight through the spine on M7, the south and north
-groups lie inside the spine's width, and the west group fits the central gap
-through which it reaches the spine.
+The passing bus keeps its bit order from west to east at both ends, and the
+west group fits the central gap through which it reaches the spine.
 
 Power
 -----
 
-M8 and M9 straps of 1.6 um at a 20 um pitch cover the die, two pairs for each
-bump of the 40 um bump grid. M7 straps (0.544 um at 10.8 um) and M6 straps
-(0.288 um at 5.4 um) carry the current down to the spine's own M5 straps and
-to the engines' M5 pins. These widths are first values, to be sized from a
-grid-only drop analysis of this floorplan.
+M8 and M9 straps of 1.6 um cover the die and take the bumps of the 40 um
+bump grid. M7 straps (0.544 um at 10.8 um) and M6 straps (0.288 um at 5.4 um)
+carry the current down to the spine's own M5 straps and to the engines' M5
+pins. The strap sizes come from a grid-only drop analysis of this floorplan.
 
 Status
 ======
 
-The first synthesis of the engine RTL gave about 92,500 cells and 10,081
-flops, against the 26,000 and 9,240 that these sizes assume. Placed in this
-outline it fills 84% of the core, so either the RTL comes down or the engine
-and the top grow before the outline is frozen.
+The first versions of the engine RTL synthesized to 80,000 to 92,000 cells
+and about 10,000 flops, against the 26,000 cells and 9,240 flops that these
+sizes assume. Placed in this outline the engine fills 80% of the core, and a
+global route of that placement overflows in both bands and in the pin
+channels (runs record of the first engine placement). Either the RTL comes
+down to its planned size or the outline grows before it is frozen.

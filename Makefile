@@ -1,0 +1,153 @@
+LEVEL ?= engine
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+THREADS_engine := 8
+THREADS_top := 8
+SLANG_ARGS ?=
+
+export PLATFORM_DIR SLANG_ARGS
+export FLOW_DIR := flow
+export SDC_DIR := flow/constraints
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+COMMON_RTL := rtl/common/ldpc_pkg.sv rtl/common/ldpc_sync.sv rtl/common/ldpc_clock_gate.sv
+ENGINE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv))
+TOP_RTL := $(ENGINE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# LEVELS
+TOP_engine := ldpc_engine
+TOP_top := ldpc_decoder
+RTL_engine := $(ENGINE_RTL)
+RTL_top := $(TOP_RTL)
+BLACKBOXES_engine := fakeregfile_128x64
+BLACKBOXES_top := fakeregfile_128x64 ldpc_engine
+TOP_LAYER_engine := M5
+TOP_LAYER_top := M7
+SCAN_CHAINS_engine := 7
+SCAN_CHAINS_top := 28
+BLOCK_VIEWS_engine :=
+BLOCK_VIEWS_top := build/engine/ldpc_engine.lef
+EARLY_INPUT_engine := place.odb
+EARLY_INPUT_top := synth.v
+
+B := build/$(LEVEL)
+export OUT_DIR := $(B)
+export TOP := $(TOP_$(LEVEL))
+export RTL_FILES := $(RTL_$(LEVEL))
+export BLACKBOXES := $(BLACKBOXES_$(LEVEL))
+export TOP_LAYER := $(TOP_LAYER_$(LEVEL))
+export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
+export THREADS := $(THREADS_$(LEVEL))
+MODES := func shift bist
+SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(TOP)_$(mode).sdc)
+
+OPENROAD := openroad -no_init -exit
+TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(B)/runtime.txt
+
+.PHONY: synth floorplan pdn place abstract route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
+synth: $(B)/synth.v
+floorplan: $(B)/floorplan.odb
+pdn: $(B)/pdn.odb
+place: $(B)/place.odb
+
+# STAMPS
+# Each stage leaves its checkpoint in build/LEVEL/ beside a stamp, which is
+# rewritten only when the hash of the stage's inputs and settings moves, so
+# a stage reruns when its inputs' content changes and not on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(B)/synth.stamp: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script FORCE
+	$(call stamp,$(TOP) $(BLACKBOXES) $(SLANG_ARGS))
+$(B)/floorplan.stamp: $(B)/synth.v $(BLOCK_VIEWS_$(LEVEL)) flow/floorplan_$(LEVEL).tcl flow/platform.tcl flow/scan.tcl FORCE
+	$(call stamp,$(LEVEL))
+$(B)/pdn.stamp: $(B)/floorplan.odb flow/pdn_$(LEVEL).tcl FORCE
+	$(call stamp,$(LEVEL))
+$(B)/place.stamp: $(B)/pdn.odb $(SDC) flow/place.tcl flow/report_place.tcl flow/scan.tcl flow/platform.tcl FORCE
+	$(call stamp,$(LEVEL) $(THREADS) $(SCAN_CHAINS))
+
+# STAGES
+$(B)/synth.v: $(B)/synth.stamp
+	$(call TIMED,synth) yosys -q -l $(B)/synth.log -c flow/synth.tcl > /dev/null
+
+$(B)/floorplan.odb: $(B)/floorplan.stamp
+	$(call TIMED,floorplan) $(OPENROAD) flow/floorplan_$(LEVEL).tcl > $(B)/floorplan.log 2>&1 || { tail -20 $(B)/floorplan.log; exit 1; }
+
+$(B)/pdn.odb: $(B)/pdn.stamp
+	$(call TIMED,pdn) $(OPENROAD) flow/pdn_$(LEVEL).tcl > $(B)/pdn.log 2>&1 || { tail -20 $(B)/pdn.log; exit 1; }
+
+$(B)/place.odb: $(B)/place.stamp
+	$(call TIMED,place) $(OPENROAD) flow/place.tcl > $(B)/place.log 2>&1 || { tail -20 $(B)/place.log; exit 1; }
+	for mode in func bist; do \
+	  MODE=$$mode $(call TIMED,report_$$mode) $(OPENROAD) flow/report_place.tcl > $(B)/report_$$mode.log 2>&1 || { tail -20 $(B)/report_$$mode.log; exit 1; }; \
+	done
+	cat $(B)/place_func.rpt $(B)/place_bist.rpt
+
+# ENGINE VIEWS
+# The top reads the engine's abstract, which the engine's own level builds.
+abstract: $(B)/$(TOP).lef
+
+$(B)/$(TOP).lef: $(B)/place.odb flow/abstract.tcl
+	$(OPENROAD) flow/abstract.tcl > $(B)/abstract.log 2>&1 || { tail -20 $(B)/abstract.log; exit 1; }
+
+ifeq ($(LEVEL),top)
+build/engine/ldpc_engine.lef: FORCE
+	$(MAKE) LEVEL=engine abstract
+endif
+
+# ROUTING CHECK
+# A global route of the placed engine, with its congestion report and map.
+# The map needs a GUI session, which xvfb-run (Debian's xvfb) provides.
+route-check: $(B)/place.odb
+	$(call TIMED,route_check) xvfb-run -a openroad -no_init -gui flow/route_check.tcl > $(B)/route_check.log 2>&1 || { tail -20 $(B)/route_check.log; exit 1; }
+
+# CHECKS
+check-floorplan: $(B)/place.odb
+	openroad -python -exit flow/check_floorplan.py $(B)/place.odb $(LEVEL)
+
+# The engine through global placement, held to its constraints and layout.
+ci-place:
+	$(MAKE) LEVEL=engine place
+	$(MAKE) LEVEL=engine check-constraints
+	$(MAKE) LEVEL=engine check-floorplan
+
+check-constraints: $(B)/place.odb
+	for mode in $(MODES); do \
+	  log=$(B)/check_constraints_$$mode.log; \
+	  MODE=$$mode $(OPENROAD) flow/check_constraints.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	  if sed -n '/^SDC BEGIN/,/^SDC END/p' $$log | grep -E 'WARNING|ERROR'; then echo "$$mode: the SDC warns"; exit 1; fi; \
+	  tail -1 $$log; \
+	done
+
+# Sign-off's early checks of constraints and taps, on the placed engine and
+# on the top's netlist.
+early: $(B)/$(EARLY_INPUT_$(LEVEL))
+	signoff run signoff/$(TOP).toml --early $(B)/$(EARLY_INPUT_$(LEVEL))
+
+# CONTINUOUS INTEGRATION
+# Verification and layout run side by side: the sign-off command on the
+# sources of both levels, and the engine through global placement with the
+# constraint, floorplan and early checks of both levels.
+ci:
+	$(MAKE) -j2 ci-verify ci-layout
+
+ci-verify:
+	python3 model/test_model.py
+	signoff run signoff/ldpc_engine.toml --only lock,design,bench,mutants -j 4 --out build/ci/engine
+	signoff run signoff/ldpc_decoder.toml --only lock,design,bench,mutants -j 4 --out build/ci/top
+
+ci-layout: ci-place
+	$(MAKE) LEVEL=engine early
+	$(MAKE) LEVEL=top synth
+	$(MAKE) LEVEL=top early
+	! openroad -python -exit flow/check_floorplan.py build/engine/place.odb engine --perturb macro > build/engine/check_floorplan_perturbed.log 2>&1
+	grep -q "FAIL     floorplan-engine-macros" build/engine/check_floorplan_perturbed.log
+
+# Only the flow's own files: build/ is shared scratch space.
+clean:
+	cd $(B) && rm -f *.stamp synth.v synth.log synth_*.txt abc.constr *.odb *.def *.log *.rpt *.png runtime.txt $(TOP).lef
+
+FORCE:

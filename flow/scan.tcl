@@ -1,0 +1,301 @@
+# SCAN FLOP REPLACEMENT
+# ASAP7's SDFH has QN like DFFHQN and holds !(SE ? SI : D), so a swap keeps
+# the function with scan_en low. odb can't swap masters with other pins, so
+# each flop is rebuilt in place under its own name.
+proc replace_scan_flops {block scan_enable} {
+  set db [ord::get_db]
+  set enable_net [port_net $block $scan_enable]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr count
+  }
+  return $count
+}
+
+# CLOCK ROOT
+# The port that clocks a flop, found back through clock gates and buffers.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "no clock source for [$inst getName]"
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      error "clock of [$inst getName] passes [[$driver getMaster] getName]"
+    }
+    set net $input
+  }
+}
+
+proc scan_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops in the order of a U: west along the southern half of the stripe,
+# then back east along the northern half, so both chain ends lie near the
+# east edge where the scan pins are.
+proc u_order {flops} {
+  set by_y {}
+  foreach inst $flops {
+    lappend by_y [list $inst {*}[center $inst]]
+  }
+  set by_y [lsort -integer -index 2 $by_y]
+  set half [expr {[llength $by_y] / 2}]
+  set south [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+  set north [lsort -integer -index 1 [lrange $by_y $half end]]
+  set order {}
+  foreach entry [concat $south $north] {
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+proc connect_scan_input {inst net} {
+  set term [$inst findITerm SI]
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+}
+
+proc output_net {block inst pin} {
+  set term [$inst findITerm $pin]
+  if {[$term getNet] eq "NULL"} {
+    $term connect [odb::dbNet_create $block "[$inst getName]_$pin"]
+  }
+  return [$term getNet]
+}
+
+proc port_net {block name} {
+  set term [$block findBTerm $name]
+  if {[$term getNet] eq "NULL"} {
+    $term connect [odb::dbNet_create $block $name]
+  }
+  return [$term getNet]
+}
+
+# Ties and buffers left driving nothing once the scan outputs are taken.
+proc sweep_constant_drivers {block} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+          odb::dbInst_destroy $inst
+          if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+          }
+          incr removed
+          set changed 1
+        }
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+# A latch open while its clock is low, placed at the flop before it, holds
+# the shifted bit for the half cycle that the next clock's skew may need.
+proc lockup_latch {block name clock previous neighbour} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  [$latch findITerm CLK] connect [port_net $block $clock]
+  [$latch findITerm D] connect $previous
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  lassign [center $neighbour] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+proc split_by_y {flops count} {
+  set by_y {}
+  foreach inst $flops {
+    lappend by_y [list $inst [lindex [center $inst] 1]]
+  }
+  set by_y [lsort -integer -index 1 $by_y]
+  set total [llength $by_y]
+  set stripes {}
+  for {set k 0} {$k < $count} {incr k} {
+    set stripe {}
+    foreach entry [lrange $by_y [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]] {
+      lappend stripe [lindex $entry 0]
+    }
+    lappend stripes $stripe
+  }
+  return $stripes
+}
+
+# ENGINE CHAIN STITCHING
+# The core flops are cut into chain_count stripes from south to north, one
+# chain each. The ring flops lead the chain whose stripe holds the most of
+# them, followed by a lockup latch on ring_clk so that the chain changes
+# domain once. A chain never ends on a synchronizer's first stage.
+proc stitch_chains {block chain_count} {
+  set db [ord::get_db]
+  set core {}
+  set ring {}
+  foreach inst [scan_flops $block] {
+    switch [clock_root $inst] {
+      clk { lappend core $inst }
+      ring_clk { lappend ring $inst }
+      default { error "[$inst getName] is clocked by [clock_root $inst]" }
+    }
+  }
+
+  set stripes [split_by_y $core $chain_count]
+
+  # The ring flops never lead engine chain 0, because the top leads that
+  # chain with its own ring flops and a chain changes domain only once.
+  set ring_chain 1
+  if {[llength $ring]} {
+    set ring_y 0
+    foreach inst $ring {
+      incr ring_y [lindex [center $inst] 1]
+    }
+    set ring_y [expr {$ring_y / [llength $ring]}]
+    for {set k 0} {$k < $chain_count} {incr k} {
+      set top [lindex [center [lindex $stripes $k end]] 1]
+      if {$ring_y > $top} {
+        set ring_chain [expr {max(1, min($k + 1, $chain_count - 1))}]
+      }
+    }
+  }
+
+  set summary {}
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set chain [u_order [lindex $stripes $k]]
+    if {[string match *stage1_reg [[lindex $chain end] getName]]} {
+      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    }
+    set previous [port_net $block "scan_in\[$k\]"]
+    if {$k == $ring_chain && [llength $ring]} {
+      foreach inst [u_order $ring] {
+        connect_scan_input $inst $previous
+        set previous [output_net $block $inst QN]
+      }
+      set previous [lockup_latch $block "scan_lockup_$k" ring_clk $previous [lindex $ring end]]
+    }
+    foreach inst $chain {
+      connect_scan_input $inst $previous
+      set previous [output_net $block $inst QN]
+    }
+
+    # The RTL drives scan_out low; the chain's last flop takes the port.
+    set out [$block findBTerm "scan_out\[$k\]"]
+    $out disconnect
+    $out connect $previous
+    lappend summary [expr {[llength $chain] + ($k == $ring_chain ? [llength $ring] : 0)}]
+  }
+  sweep_constant_drivers $block
+  return $summary
+}
+
+# TOP CHAIN STITCHING
+# Top chain k leads into chain k mod 7 of engine k / 7. Its top segment is a
+# stripe of the top flops in that engine's quadrant, and a lockup latch on
+# clk stands at the entry into the engine. The top's ring flops lead chain 0.
+proc stitch_top_chains {block engines chains_per_engine} {
+  set die [$block getDieArea]
+  set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set quadrants {}
+  set ring {}
+  foreach inst [scan_flops $block] {
+    if {[clock_root $inst] eq "ring_clk"} {
+      lappend ring $inst
+      continue
+    }
+    lassign [center $inst] x y
+    set side [expr {$x < $middle_x ? "w" : "e"}]
+    set level [expr {$y < $middle_y ? "s" : "n"}]
+    dict lappend quadrants u_engine_$level$side $inst
+  }
+
+  set summary {}
+  set k 0
+  foreach engine $engines {
+    set engine_inst [$block findInst $engine]
+    set stripes [split_by_y [dict get $quadrants $engine] $chains_per_engine]
+    for {set j 0} {$j < $chains_per_engine} {incr j} {
+      set previous [port_net $block "scan_in\[$k\]"]
+      set length 0
+      if {$k == 0 && [llength $ring]} {
+        foreach inst [u_order $ring] {
+          connect_scan_input $inst $previous
+          set previous [output_net $block $inst QN]
+        }
+        set previous [lockup_latch $block "scan_lockup_ring" ring_clk $previous [lindex $ring end]]
+        incr length [llength $ring]
+      }
+      set segment [u_order [lindex $stripes $j]]
+      foreach inst $segment {
+        connect_scan_input $inst $previous
+        set previous [output_net $block $inst QN]
+      }
+      incr length [llength $segment]
+      set previous [lockup_latch $block "scan_lockup_$k" clk $previous [lindex $segment end]]
+      set entry [$engine_inst findITerm "scan_in\[$j\]"]
+      $entry disconnect
+      $entry connect $previous
+      lappend summary $length
+      incr k
+    }
+  }
+  sweep_constant_drivers $block
+  return $summary
+}

@@ -1,0 +1,56 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slacks are at SS with placement
+parasitics unless the stage says otherwise. Overflow is the global router's
+total. A dash is a figure that the run did not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``engine_first_place``
+     - engine
+     - global route
+     - -29.8
+     - -139.1
+     - -7.8
+     - 189,458
+     - -
+     - 23,540 core, 79.6% used
+   * - ``top_first_place``
+     - top
+     - global placement, IR
+     - -55.9
+     - -381.8
+     - -6.2
+     - -
+     - -
+     - 115,417 die
+   * - ``bench_rtl``
+     - both
+     - RTL testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``engine_outline``
+     - engine
+     - global placement
+     - -105.7 (``bist``), -50.5 (``func``)
+     - -1,583.6, -2,901.4
+     - -6.8
+     - -
+     - -
+     - 33,352 core, 54.4% used
