@@ -27,6 +27,8 @@ SCAN_CHAINS_engine := 7
 SCAN_CHAINS_top := 28
 BLOCK_VIEWS_engine :=
 BLOCK_VIEWS_top := build/engine/ldpc_engine.lef
+BLOCK_LIBS_engine :=
+BLOCK_LIBS_top := build/engine/ldpc_engine_SS.lib
 EARLY_INPUT_engine := place.odb
 EARLY_INPUT_top := synth.v
 
@@ -38,13 +40,14 @@ export BLACKBOXES := $(BLACKBOXES_$(LEVEL))
 export TOP_LAYER := $(TOP_LAYER_$(LEVEL))
 export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
 export THREADS := $(THREADS_$(LEVEL))
+export BLOCK_LIBS := $(BLOCK_LIBS_$(LEVEL))
 MODES := func shift bist
 SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(TOP)_$(mode).sdc)
 
 OPENROAD := openroad -no_init -exit
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(B)/runtime.txt
 
-.PHONY: synth floorplan pdn place abstract route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place abstract views route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
@@ -66,7 +69,7 @@ $(B)/floorplan.stamp: $(B)/synth.v $(BLOCK_VIEWS_$(LEVEL)) flow/floorplan_$(LEVE
 	$(call stamp,$(LEVEL))
 $(B)/pdn.stamp: $(B)/floorplan.odb flow/pdn_$(LEVEL).tcl FORCE
 	$(call stamp,$(LEVEL))
-$(B)/place.stamp: $(B)/pdn.odb $(SDC) flow/place.tcl flow/report_place.tcl flow/scan.tcl flow/platform.tcl FORCE
+$(B)/place.stamp: $(B)/pdn.odb $(SDC) $(BLOCK_LIBS) flow/place.tcl flow/report_place.tcl flow/scan.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS) $(SCAN_CHAINS))
 
 # STAGES
@@ -93,9 +96,17 @@ abstract: $(B)/$(TOP).lef
 $(B)/$(TOP).lef: $(B)/place.odb flow/abstract.tcl
 	$(OPENROAD) flow/abstract.tcl > $(B)/abstract.log 2>&1 || { tail -20 $(B)/abstract.log; exit 1; }
 
+# A timing view for each corner, each written in a session of its own, since
+# with several corners loaded the fast view takes the slow delays.
+CORNERS := SS TT FF
+views: $(B)/$(TOP).lef $(foreach corner,$(CORNERS),$(B)/$(TOP)_$(corner).lib)
+
+$(B)/$(TOP)_%.lib: $(B)/place.odb flow/timing_model.tcl $(SDC_DIR)/$(TOP)_func.sdc
+	CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(B)/timing_model_$*.log 2>&1 || { tail -20 $(B)/timing_model_$*.log; exit 1; }
+
 ifeq ($(LEVEL),top)
-build/engine/ldpc_engine.lef: FORCE
-	$(MAKE) LEVEL=engine abstract
+build/engine/ldpc_engine.lef build/engine/ldpc_engine_SS.lib: FORCE
+	$(MAKE) LEVEL=engine views
 endif
 
 # ROUTING CHECK

@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work, and a
 second set of cases was read against the plan later. Each finding below has
 its failing case, its severity, the fix that is now in the specification, and
 the test or run that covers it. The testbench runs are named by their
-``+test=`` plusarg. A status of open means that the covering test or run has
-not passed yet.
+``+test=`` plusarg, and the status names the run record in ``runs/``. A status
+of open means that the covering test or run has not passed yet.
 
 First review
 ============
@@ -29,7 +29,7 @@ First review
      - The interface states that a codeword's beats come back to back once
        started. Gaps are allowed and cost throughput.
      - ``workload`` (rate, back to back), ``stalls`` (random gaps, data only)
-     - open
+     - passed (``bench_rtl``)
    * - O2
      - A later symbol of one check reads a syndrome that an earlier symbol's
        change has not reached, so decisions depend on pipeline depth.
@@ -37,7 +37,7 @@ First review
      - Spacing rule on the shifts with ``K_f = 8`` steps. The specification
        fixes the fast-mode step order, and the model checks the rule.
      - model code-rule check, ``workload`` and ``soft`` against the model
-     - open
+     - passed (``bench_rtl``)
    * - O3
      - At a layer boundary a check reads a message that the other layer has
        not written yet (d = 1 with checks 127 and 0).
@@ -46,14 +46,14 @@ First review
        with one slot of margin.
      - model code-rule check, ``minmax`` against the model, memory model
        collision check in every run
-     - open
+     - passed (``bench_rtl``)
    * - O4
      - A lane writing in reverse order reads and writes one message word in
        one cycle.
      - serious
      - Every edge is written exactly two slots after its read, in read order.
      - memory model ``$error`` on a same-word read and write, in every run
-     - open
+     - passed, no collision in any run (``bench_rtl``)
    * - O5
      - One min-max codeword holds an engine while 64 more codewords of its
        channel return, so a sequence number is used twice.
@@ -61,19 +61,19 @@ First review
      - The dispatcher holds a channel while its next sequence number is in an
        engine. Iteration limits fit the 5-bit status field.
      - ``minmax`` (long codeword among fast ones on one channel)
-     - open
+     - passed (``bench_rtl``)
    * - M1
      - BIST started while an engine is busy overwrites a codeword in flight.
      - serious
      - The start command stops dispatch, and each engine starts when idle.
      - ``bist`` (start in mid-traffic)
-     - open
+     - passed (``bench_rtl``)
    * - M2
      - A limit changing in the cycle a codeword starts is sampled torn.
      - serious
      - Core-domain copies loaded by a handshake, sampled at codeword start.
      - ``fail`` (LIMITS rewritten during traffic), crossings check
-     - open
+     - run passed (``bench_rtl``); crossings check not run yet
    * - M3
      - A core reset at beat 70 leaves the loader out of step with the
        sequencer.
@@ -81,20 +81,20 @@ First review
      - Channels discard beats up to a first beat after reset, a wrong beat
        count returns the codeword failed, and sequence numbers restart.
      - ``reset_core``
-     - open
+     - passed (``bench_rtl``)
    * - M4
      - The first ring beat after ``ring_rst_n`` reaches a node still in reset.
      - serious
      - ``ring_rst_n`` is registered at the pin and travels with the data.
      - ``reset_ring``
-     - open
+     - passed (``bench_rtl``)
    * - M5
      - Scan and reset ports are unconstrained in ``func`` and ``bist``.
      - minor
      - Scan ports get 400 ps in ``func`` and ``bist``, ``rst_n`` a maximum
        delay with the hold check cut.
      - ``signoff run --early`` in CI on every mode
-     - open
+     - early checks pass on both levels in CI
    * - B1
      - East-west wires run only in the bands between memory rows, about 750
        tracks a band against about 890 nets if the lanes sat in the east
@@ -103,7 +103,7 @@ First review
      - Column logic beside its memory, lanes and syndrome in the bands, only
        port and control logic in the east strip.
      - global route of the first engine floorplan with its congestion map
-     - open
+     - open: overflow of 189,458 at 79% (``engine_first_place``); outline enlarged (``engine_outline``), not routed again
    * - B2
      - Memory input hold of 50 ps on about 2,200 pins needs about 10,000 hold
        buffers per engine with aligned clocks.
@@ -112,7 +112,7 @@ First review
        posterior masks tied high, two mask registers per message memory.
      - hold at FF after clock tree synthesis, hold-buffer count in the run
        record
-     - open
+     - open: no clock tree yet
    * - B3
      - The memories draw 324 mW in ``bist`` and the top drop can reach 3.2%.
      - serious
@@ -120,7 +120,7 @@ First review
        M9 sized from a grid-only analysis.
      - grid-only IR analysis of the top floorplan, ``ir`` in ``func`` and
        ``bist``
-     - open
+     - grid-only analysis 0.54% in ``bist`` (``top_first_place``); ``ir`` not run
    * - B4
      - The plan's registers fill six chains of 1,400 and the outline beyond
        52%.
@@ -128,14 +128,14 @@ First review
      - Seven chains per engine, about 9,200 engine flops, outline about
        160 x 146 um.
      - flop count at first synthesis, scan-shift simulation of every chain
-     - open
+     - open: 10,013 engine flops against 9,240 (``engine_outline``)
    * - B5
      - March C- at one operation a cycle takes 8,960 cycles for seven
        backgrounds.
      - serious
      - Read-then-write elements overlap the two ports, about 5,450 cycles.
      - ``bist`` (``FIGURE bist_cycles`` against the goal of 6,000)
-     - open
+     - passed, 5,560 cycles (``bench_rtl``)
 
 Second review
 =============
@@ -160,7 +160,7 @@ Second review
        not zero. The rule is exact at slot level in the specification and
        the model.
      - model test of the pause rule, ``minmax`` against the model
-     - open
+     - model test passed; RTL tested on pausing codewords outside the project bench only
    * - R2
      - In the overlapped march a coupling fault from row ``a`` to ``a + 1``
        hides, because row ``a + 1`` is read while row ``a`` is written.
@@ -169,7 +169,7 @@ Second review
        and its exact reverse.
      - ``bist_fault`` (memory model coupling fault from row 5 to row 6 of
        ``msg[3]`` in ``u_engine_se``)
-     - open
+     - passed (``bench_rtl``)
    * - R3
      - A core reset alone returns the core copies of the configuration to
        their defaults while the ring still reads back the written values.
@@ -177,7 +177,7 @@ Second review
      - After ``rst_n`` the core reloads every copy through the handshake
        before the first dispatch.
      - ``reset_core`` (limit written before the reset still in use after it)
-     - open
+     - passed (``bench_rtl``)
    * - R4
      - The registers of four lanes do not fit seven chains of 1,400 with one
        chain taken by the ring domain.
@@ -185,4 +185,4 @@ Second review
      - Two lanes, flop budgets per unit, and ring flops on a core chain
        through a lockup latch inside the engine.
      - flop count at first synthesis, chain lengths from the scan stitch
-     - open
+     - open: 10,013 engine flops, lanes 1,579 each (``engine_outline``)

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/scan.tcl
 
 read_db $::env(OUT_DIR)/pdn.odb
-foreach lib [corner_libs SS] {
+foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
 set_thread_count $::env(THREADS)
@@ -31,5 +31,5 @@ estimate_parasitics -placement
 
 write_db $::env(OUT_DIR)/place.odb
 write_def $::env(OUT_DIR)/place.def
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(OUT_DIR)/place.png
+set picture $::env(OUT_DIR)/place.png
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

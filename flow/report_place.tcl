@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 
 read_db $::env(OUT_DIR)/place.odb
-foreach lib [corner_libs SS] {
+foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
 source $platform/setRC.tcl

@@ -87,10 +87,63 @@ has 27 loads spread over 190 x 175 um. The fast-mode group select drives the
 column multiplexers of nine posterior memories and grew worse for the same
 reason.
 
+Second run: BIST write data by row
+===================================
+
+The BIST write data was then registered three times, once for each memory
+row, and the engine was synthesized and placed again in the same outline.
+The placement step stopped at its picture (a ``save_image`` line, since
+rewritten), after it had written the database, so the timing reports were run
+by hand on that database with the flow's own ``flow/report_place.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one BIST register
+     - one per row
+   * - placed cells (without taps)
+     - 78,564
+     - 80,667
+   * - flops
+     - 10,013
+     - 10,141
+   * - utilization
+     - 54.4%
+     - 55.1%
+   * - setup WNS / TNS at SS, ``func``
+     - -50.5 / -2,901.4 ps
+     - -78.5 / -14,301.9 ps
+   * - setup WNS / TNS at SS, ``bist``
+     - -105.7 / -1,583.6 ps
+     - -90.7 / -1,114.6 ps
+
+The worst paths of the second run::
+
+    Startpoint: bist_write_data[48]_reg
+    Endpoint: g_post[8].u_sram.write_data_q[48]_reg
+         -90.66   slack (VIOLATED)
+    Startpoint: u_loader.soft_write_reg
+    Endpoint: g_post[0].u_sram.write_data_q[25]_reg
+         -78.48   slack (VIOLATED)
+
+A row copy still spans 127 um of memories, so the BIST path gained only
+15 ps. The ``func`` miss moved to the loader's soft-pass select, which, like
+the fast-mode group select, steers the write data of many posterior memories
+from one register.
+
 What follows
 ============
 
-The BIST write data is now registered three times, once for each memory row,
-so that each copy drives nine memories. The next run measures it. The group
-select needs the same treatment, one copy for each memory row, and is not yet
-done.
+- Every select that steers the write data of several memories (the loader's
+  soft-pass select, the fast-mode group select, the BIST write data) gets a
+  register copy for each memory or for each pair of memories, placed beside
+  its wrapper. A flop a memory costs 27 flops per select, against the scan
+  budget that is already exceeded.
+- The engine's flop count (10,141 against 9,240) and cell count (80,667
+  placed against about 26,000) stay open. The lanes and the memory wrappers
+  hold most of the flops.
+- Global route has not been run on the enlarged outline.
+
+.. image:: pictures/engine_outline_place.png
+   :width: 360

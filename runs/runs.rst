@@ -54,3 +54,12 @@ total. A dash is a figure that the run did not measure.
      - -
      - -
      - 33,352 core, 54.4% used
+   * - ``engine_outline`` (second run)
+     - engine
+     - global placement
+     - -90.7 (``bist``), -78.5 (``func``)
+     - -1,114.6, -14,301.9
+     - -6.8
+     - -
+     - -
+     - 33,352 core, 55.1% used
