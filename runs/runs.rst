@@ -63,3 +63,12 @@ total. A dash is a figure that the run did not measure.
      - -
      - -
      - 33,352 core, 55.1% used
+   * - ``top_place``
+     - top
+     - global placement
+     - -69.9
+     - -69.9
+     - -5.9
+     - -
+     - -
+     - 159,414 die
