@@ -27,4 +27,8 @@ Mutants
 
 A mutant run on the engine (``--only mutants``, 9 minutes on 4 cores)
 caught 22 of 30 mutants over all modules, against 26 needed, and 17 of 20 in
-control logic, against 14. Better tests for the survivors are the next work.
+control logic, against 14. The top's draw, in a clean-checkout run of
+``make ci`` (30 minutes on 4 cores), caught 19 of 30 and 12 of 20. Survivors
+include the fast-mode raise on the sorter input, the weak-bit weight of the
+loader and the lanes' table updates. Better tests for them are the next work.
+The whole ``make ci`` took 45 minutes on that checkout.
