@@ -72,6 +72,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=minmax",
+      "+test=corners",
       "+test=fail",
       "+test=reset_core +seed=1",
       "+test=reset_core +seed=2",

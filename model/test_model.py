@@ -3,6 +3,7 @@ import re
 import unittest
 from pathlib import Path
 
+import gen_vectors
 import ldpc_model as model
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "common" / "ldpc_pkg.sv"
@@ -139,6 +140,29 @@ class Decoding(unittest.TestCase):
         result = model.decode(CODE, hard, min_max_limit=1)
         self.assertEqual((result.fail, result.mode, result.iterations), (1, 1, 1))
         self.assertEqual(len(result.beats()), model.OUT_BEATS)
+
+
+class VectorObservers(unittest.TestCase):
+    # The generator chooses vectors with these decoders, so they must decode
+    # exactly as the model does, through min-max.
+    def test_observers_decode_as_model(self):
+        rng = random.Random("observers")
+        codeword = random_codeword(rng)
+        hard, _ = model.channel_beats(codeword, rng.sample(range(model.BITS), 16))
+        expected = model.decode(CODE, hard, min_max_limit=2)
+        self.assertEqual(expected.mode, 1)
+        for observer in (gen_vectors.TargetObserver(CODE), gen_vectors.LaneObserver(CODE, model.LANES)):
+            gen_vectors.observed_decode(observer, hard, None, model.DEFAULT_FAST_LIMIT, 2, model.LANES)
+            self.assertEqual(observer.decisions(), expected.decisions)
+
+    def test_single_bit_error_has_coincident_targets(self):
+        codeword = random_codeword(random.Random("coincident"))
+        column, row = 5, 40
+        bit = next(k for k in range(4) if codeword[column][row] >> k & 1)
+        hard, _ = model.channel_beats(codeword, [4 * (model.COLUMNS * row + column) + bit])
+        observer = gen_vectors.TargetObserver(CODE)
+        gen_vectors.observed_decode(observer, hard, None, 1, 0, model.LANES)
+        self.assertEqual(observer.coincident, {(column, codeword[column][row] ^ 1 << bit)})
 
 
 if __name__ == "__main__":

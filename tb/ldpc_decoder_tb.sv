@@ -5,7 +5,7 @@ module ldpc_decoder_tb;
   import ldpc_pkg::*;
 
   // SIZES AND CONSTANTS
-  localparam int MAX_VECTORS       = 64;
+  localparam int MAX_VECTORS       = 80;
   localparam int IN_BEATS          = 288;
   localparam int OUT_BEATS         = 128;
   localparam int MAX_JOBS          = 4096;
@@ -25,6 +25,11 @@ module ldpc_decoder_tb;
   localparam int SET_SOFT     = 1;
   localparam int SET_MINMAX   = 2;
   localparam int SET_FAIL     = 3;
+  localparam int SET_TARGETS  = 4;
+  localparam int SET_LANES    = 5;
+  localparam int SET_LAYERS   = 6;
+  localparam int SET_SNAPSHOT = 7;
+  localparam int SETS         = 8;
 
   // Outcome of a codeword under given limits
   localparam int PRED_META   = 0;   // data and status of the vector files
@@ -169,8 +174,8 @@ module ldpc_decoder_tb;
   logic [63:0] vector_in   [MAX_VECTORS * IN_BEATS];
   logic [63:0] vector_out  [MAX_VECTORS * OUT_BEATS];
   logic [31:0] vector_meta [MAX_VECTORS];
-  int          set_base [4];
-  int          set_size [4];
+  int          set_base [SETS];
+  int          set_size [SETS];
   int          vector_total = 0;
 
   function automatic string set_name(input int set);
@@ -178,6 +183,10 @@ module ldpc_decoder_tb;
       SET_WORKLOAD: return "workload";
       SET_SOFT:     return "soft";
       SET_MINMAX:   return "minmax";
+      SET_TARGETS:  return "targets";
+      SET_LANES:    return "lanes";
+      SET_LAYERS:   return "layers";
+      SET_SNAPSHOT: return "snapshot";
       default:      return "fail";
     endcase
   endfunction
@@ -206,7 +215,7 @@ module ldpc_decoder_tb;
       if (vector_meta[index][8:0] != '0 || vector_meta[index][31:29] != '0) begin
         check_failed($sformatf("vector %s %0d: meta word %h is malformed", set_name(set), index - vector_total, vector_meta[index]));
       end
-      if (vector_meta[index][16] != (set == SET_SOFT)) begin
+      if (set != SET_SNAPSHOT && vector_meta[index][16] != (set == SET_SOFT)) begin
         check_failed($sformatf("vector %s %0d: soft flag %0d", set_name(set), index - vector_total, vector_meta[index][16]));
       end
     end
@@ -576,6 +585,7 @@ module ldpc_decoder_tb;
   int          engine_last_record [4][2];
   int          epoch_choice [MAX_EPOCHS][4];
   int          engine_codewords [4] = '{0, 0, 0, 0};
+  int          rotated_engines [MAX_VECTORS];    // engines that returned each rotated codeword, one bit each
   int          dec_ready_level = 100;
   int          dec_ready_left = 0;
 
@@ -621,6 +631,7 @@ module ldpc_decoder_tb;
                records[index].channel, records[index].number, jobs[job].vector, return_status[8:7], return_status,
                records[index].first_cycle);
     end
+    if (job >= 0 && jobs[job].vector >= 0) rotated_engines[jobs[job].vector] |= 1 << return_status[8:7];
     kinds[0] = records[index].kind_a;
     kinds[1] = records[index].kind_b;
     statuses[0] = records[index].status_a;
@@ -1089,7 +1100,8 @@ module ldpc_decoder_tb;
   // its sequence number while the channel goes round all 64 numbers, so
   // the codeword 64 places later waits in its stream. The long one starts
   // under its own limits, and the rest run under the default limits that
-  // are written while it is in flight.
+  // are written while it is in flight. The lanes set keeps the other
+  // engines busy in min-max from channel 1 meanwhile.
   task automatic test_minmax();
     int long_vector;
     long_vector = set_base[SET_FAIL];
@@ -1104,6 +1116,8 @@ module ldpc_decoder_tb;
       send_picked(0, SET_WORKLOAD, PICK_QUICK, index);
       if (index == 66) for (int other = 0; other < set_size[SET_MINMAX]; other++) send(0, set_base[SET_MINMAX] + other);
     end
+    for (int index = 0; index < set_size[SET_LANES]; index++) send(1, set_base[SET_LANES] + index);
+    if (set_size[SET_LANES] == 0) check_failed("minmax: the lanes set is empty");
     send_picked(1, SET_WORKLOAD, PICK_FAST, 1);
     wait_idle(60000, "minmax");
     $display("minmax: the long codeword took cycles %0d to %0d, %0d codewords returned, %0d waited for their sequence number",
@@ -1328,9 +1342,64 @@ module ldpc_decoder_tb;
     set_limits(LIMITS_DEFAULT);
   endtask
 
+  // DECODING CORNERS
+  // Rotated codewords go out in rounds of four on one channel, each round
+  // into an idle block, so that the i-th codeword of a round takes engine i.
+  // Over as many rounds as a group has codewords, every codeword meets every
+  // engine.
+  task automatic rotate_group(input int set, input logic [8:0] limits);
+    int group [$];
+    for (int index = set_base[set]; index < set_base[set] + set_size[set]; index++) begin
+      if (meta_limits(index) == limits) group.push_back(index);
+    end
+    set_limits(limits);
+    for (int round = 0; round < group.size(); round++) begin
+      for (int engine = 0; engine < 4; engine++) send(0, group[(engine + round) % group.size()]);
+      wait_idle(30000, $sformatf("%s round %0d under limits %h", set_name(set), round, limits));
+    end
+  endtask
+
+  task automatic rotate_set(input int set);
+    bit done [MAX_VECTORS];
+    for (int index = set_base[set]; index < set_base[set] + set_size[set]; index++) done[index] = 1'b0;
+    for (int index = set_base[set]; index < set_base[set] + set_size[set]; index++) begin
+      if (!done[index]) begin
+        rotate_group(set, meta_limits(index));
+        for (int other = index; other < set_base[set] + set_size[set]; other++) begin
+          if (meta_limits(other) == meta_limits(index)) done[other] = 1'b1;
+        end
+      end
+    end
+    for (int index = set_base[set]; index < set_base[set] + set_size[set]; index++) begin
+      if (rotated_engines[index] != 4'hF) begin
+        check_failed($sformatf("%s %0d returned from engines %b only", set_name(set), index - set_base[set], 4'(rotated_engines[index])));
+      end
+    end
+  endtask
+
+  task automatic test_corners();
+    if (set_size[SET_TARGETS] == 0 || set_size[SET_LAYERS] == 0 || set_size[SET_SNAPSHOT] == 0) begin
+      check_failed("corners: a vector set is empty");
+    end
+
+    // Coincident fast-mode targets
+    for (int index = 0; index < set_size[SET_TARGETS]; index++) send(index % 2, set_base[SET_TARGETS] + index);
+    wait_idle(20000, "targets");
+
+    // Min-max from the load with a pause and resume, and snapshots, in every engine
+    for (int index = 0; index < MAX_VECTORS; index++) rotated_engines[index] = 0;
+    rotate_set(SET_LAYERS);
+    rotate_set(SET_SNAPSHOT);
+    set_limits(LIMITS_DEFAULT);
+  endtask
+
   // BIST
   // Reads BIST_STATUS back to back until bit 8 shows, and returns the clk
-  // cycle of the ring_out beat that first shows it.
+  // cycle of the ring_out beat that first shows it. The beat that first shows
+  // each engine's done bit is kept as well.
+  localparam longint MARCH_MIN_CYCLES = 7 * 6 * 128;   // every element visits 128 rows
+  longint bist_engine_done [4];
+
   task automatic poll_bist(input longint limit_cycles, output longint done_clk, output logic [15:0] status, output longint last_busy_sent);
     longint sent_list [$];
     longint sent;
@@ -1346,6 +1415,7 @@ module ldpc_decoder_tb;
     previous = '0;
     last_busy_sent = -1;
     start = cycle;
+    for (int engine = 0; engine < 4; engine++) bist_engine_done[engine] = -1;
     while (!done || sent_list.size() > 0) begin
       if (!done) begin
         ring_drive(ring_head(1'b1, NODE_TOP, REG_BIST_STATUS), 16'h0000, sent, sent_clk);
@@ -1361,6 +1431,9 @@ module ldpc_decoder_tb;
         first = 1'b0;
         if ((previous & ~reply.data & 16'h010F) != 0) check_failed($sformatf("BIST_STATUS went from %h to %h", previous, reply.data));
         previous = reply.data;
+        for (int engine = 0; engine < 4; engine++) begin
+          if (reply.data[engine] && bist_engine_done[engine] < 0) bist_engine_done[engine] = reply.clk_cycle;
+        end
         if (reply.data[8] && !done) begin
           done = 1'b1;
           done_clk = reply.clk_cycle;
@@ -1406,6 +1479,15 @@ module ldpc_decoder_tb;
     start_bist(start_clk);
     poll_bist(20000, done_clk, status, last_busy);
     cycles = done_clk - start_clk;
+
+    // Each engine's done is seen through the ring after the march, so a
+    // march shorter than seven backgrounds shows up here.
+    for (int engine = 0; engine < 4; engine++) begin
+      if (bist_engine_done[engine] - start_clk < MARCH_MIN_CYCLES) begin
+        check_failed($sformatf("engine %0d showed BIST done %0d cycles after the start, a march takes at least %0d", engine,
+                               bist_engine_done[engine] - start_clk, MARCH_MIN_CYCLES));
+      end
+    end
   endtask
 
   task automatic test_bist();
@@ -1496,6 +1578,10 @@ module ldpc_decoder_tb;
     load_set(SET_SOFT);
     load_set(SET_MINMAX);
     load_set(SET_FAIL);
+    load_set(SET_TARGETS);
+    load_set(SET_LANES);
+    load_set(SET_LAYERS);
+    load_set(SET_SNAPSHOT);
 
     // Power-on reset of both domains
     ring_rst_n = 1'b0;
@@ -1520,6 +1606,7 @@ module ldpc_decoder_tb;
       "reset_ring":    test_reset_ring();
       "bist":          test_bist();
       "bist_fault":    test_bist_fault();
+      "corners":       test_corners();
       default:         check_failed($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(20000, "end of test");
