@@ -55,6 +55,20 @@ module ldpc_loader (
     return symbol;
   endfunction
 
+  // Symbols of a beat that starts at column 2 * pair, placed by column.
+  function automatic logic [18*4-1:0] beat_columns(input logic [63:0] source, input logic [3:0] pair_start);
+    logic [18*4-1:0] columns;
+    for (int c = 0; c < 18; c++) begin
+      columns[4*c +: 4] = 4'd0;
+      for (int p = 0; p < 9; p++) begin
+        if ((pair_start == 4'(p)) && (((c - 2 * p + 18) % 18) < 16)) begin
+          columns[4*c +: 4] = source[4 * ((c - 2 * p + 18) % 18) +: 4];
+        end
+      end
+    end
+    return columns;
+  endfunction
+
   // CODEWORD FRAMING
   logic       active;
   logic       soft_read;
@@ -104,12 +118,15 @@ module ldpc_loader (
 
   // SOFT WRITE PIPELINE
   // Soft bits wait for the stored vectors they modify, three cycles behind
-  // the read.
+  // the read. They are placed by column one cycle ahead of their write, so
+  // that the write data path starts at a register.
   logic [2:0]       soft_valid;
-  logic [2:0][63:0] soft_bits;
+  logic [1:0][63:0] soft_bits;
+  logic [18*4-1:0]  soft_columns;
   logic [2:0]       last_trail;
   logic [3:0]       write_pair;
   logic [6:0]       write_row;
+  logic [3:0]       write_pair_next;
   logic             soft_write;
 
   assign soft_write = soft_valid[2];
@@ -126,18 +143,27 @@ module ldpc_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    soft_bits[0] <= beat_data;
-    soft_bits[1] <= soft_bits[0];
-    soft_bits[2] <= soft_bits[1];
+  always_comb begin
+    if (!rst_n || start) begin
+      write_pair_next = 4'd0;
+    end else if (soft_write) begin
+      write_pair_next = (write_pair == 4'd0) ? 4'd8 : write_pair - 4'd1;
+    end else begin
+      write_pair_next = write_pair;
+    end
   end
 
   always_ff @(posedge clk) begin
+    soft_bits[0] <= beat_data;
+    soft_bits[1] <= soft_bits[0];
+    soft_columns <= beat_columns(soft_bits[1], write_pair_next);
+  end
+
+  always_ff @(posedge clk) begin
+    write_pair <= write_pair_next;
     if (!rst_n || start) begin
-      write_pair <= 4'd0;
       write_row <= 7'd0;
     end else if (soft_write) begin
-      write_pair <= (write_pair == 4'd0) ? 4'd8 : write_pair - 4'd1;
       write_row <= write_row + ((write_pair != 4'd0) ? 7'd1 : 7'd0);
     end
   end
@@ -146,8 +172,7 @@ module ldpc_loader (
   // Symbol i of a beat starting at column 2 * pair is column (2 * pair + i)
   // mod 18, in the beat's row if the column is at or after 2 * pair and in
   // the next row otherwise. Hard beats and soft writes never meet, so they
-  // share the column mux.
-  logic [63:0]      column_source;
+  // share the row and enable logic.
   logic [3:0]       column_pair;
   logic [6:0]       column_row;
   logic [18*4-1:0]  column_bits;
@@ -156,18 +181,12 @@ module ldpc_loader (
   logic [17:0]      read_in_beat;
   logic [18*7-1:0]  read_row_of;
 
-  assign column_source = soft_write ? soft_bits[2] : beat_data;
   assign column_pair = soft_write ? write_pair : pair_now;
   assign column_row = soft_write ? write_row : row_now;
+  assign column_bits = beat_columns(beat_data, pair_now);
 
   always_comb begin
     for (int c = 0; c < 18; c++) begin
-      column_bits[4*c +: 4] = 4'd0;
-      for (int p = 0; p < 9; p++) begin
-        if ((column_pair == 4'(p)) && (((c - 2 * p + 18) % 18) < 16)) begin
-          column_bits[4*c +: 4] = column_source[4 * ((c - 2 * p + 18) % 18) +: 4];
-        end
-      end
       column_in_beat[c] = (4'(c / 2) != ((column_pair == 4'd0) ? 4'd8 : column_pair - 4'd1));
       column_row_of[7*c +: 7] = column_row + ((4'(c / 2) < column_pair) ? 7'd1 : 7'd0);
       read_in_beat[c] = (4'(c / 2) != ((pair_now == 4'd0) ? 4'd8 : pair_now - 4'd1));
@@ -188,7 +207,7 @@ module ldpc_loader (
       post_write_row[7*c +: 7] = column_row_of[7*c +: 7];
       if (soft_write) begin
         hard_bits[4*c +: 4] = lowest_zero(post_read_data[64*c +: 64]);
-        weak_bits[4*c +: 4] = column_bits[4*c +: 4];
+        weak_bits[4*c +: 4] = soft_columns[4*c +: 4];
       end else begin
         hard_bits[4*c +: 4] = column_bits[4*c +: 4];
         weak_bits[4*c +: 4] = 4'd0;
