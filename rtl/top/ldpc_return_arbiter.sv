@@ -126,19 +126,32 @@ module ldpc_return_arbiter (
   end
 
   // The data and status registers load through a clock gate, so that dec_ready
-  // drives one enable rather than eighty multiplexers.
+  // drives one enable rather than eighty multiplexers. The status is reset
+  // through the same gate and then loads only with a beat, because the
+  // return buffers' heads have no reset and would put an unknown status on
+  // the port.
   logic output_clk;
+  logic output_load;
+
+  assign output_load = output_free || !rst_n;
 
   ldpc_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (output_free),
+    .enable    (output_load),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
     dec_data <= skid_valid ? skid_data : selected_data;
-    dec_status <= skid_valid ? skid_status : selected_status;
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      dec_status <= 16'd0;
+    end else if (skid_valid || move) begin
+      dec_status <= skid_valid ? skid_status : selected_status;
+    end
   end
 
 endmodule
