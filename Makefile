@@ -45,9 +45,9 @@ MODES := func shift bist
 SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(TOP)_$(mode).sdc)
 
 OPENROAD := openroad -no_init -exit
-TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(B)/runtime.txt
+TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(B))/runtime.txt
 
-.PHONY: synth floorplan pdn place abstract views route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place resize cts grt route final abstract views route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
@@ -71,6 +71,16 @@ $(B)/pdn.stamp: $(B)/floorplan.odb flow/pdn_$(LEVEL).tcl FORCE
 	$(call stamp,$(LEVEL))
 $(B)/place.stamp: $(B)/pdn.odb $(SDC) $(BLOCK_LIBS) flow/place.tcl flow/report_place.tcl flow/scan.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS) $(SCAN_CHAINS))
+$(B)/resize.stamp: $(B)/place.odb flow/resize.tcl flow/platform.tcl flow/report_place.tcl FORCE
+	$(call stamp,$(LEVEL) $(THREADS))
+$(B)/cts.stamp: $(B)/resize.odb flow/cts.tcl flow/platform.tcl flow/report_place.tcl FORCE
+	$(call stamp,$(LEVEL) $(THREADS))
+$(B)/grt.stamp: $(B)/cts.odb flow/grt.tcl flow/platform.tcl FORCE
+	$(call stamp,$(LEVEL) $(THREADS))
+$(B)/route.stamp: $(B)/grt.odb flow/route.tcl flow/platform.tcl FORCE
+	$(call stamp,$(LEVEL) $(THREADS))
+$(B)/final.stamp: $(B)/route.odb flow/final.tcl flow/platform.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
+	$(call stamp,$(LEVEL) $(THREADS))
 
 # STAGES
 $(B)/synth.v: $(B)/synth.stamp
@@ -89,11 +99,66 @@ $(B)/place.odb: $(B)/place.stamp
 	done
 	cat $(B)/place_func.rpt $(B)/place_bist.rpt
 
+# PLACEMENT REPAIR, CLOCK TREE AND ROUTING
+# Each stage reads the previous checkpoint and reports slack at its end.
+resize: $(B)/resize.odb
+cts: $(B)/cts.odb
+grt: $(B)/grt.odb
+route: $(B)/route.odb
+final: $(B)/final.gds
+
+$(B)/resize.odb: $(B)/resize.stamp
+	$(call TIMED,resize) $(OPENROAD) flow/resize.tcl > $(B)/resize.log 2>&1 || { tail -20 $(B)/resize.log; exit 1; }
+	for mode in func bist; do \
+	  STAGE=resize MODE=$$mode $(OPENROAD) flow/report_place.tcl > $(B)/report_resize_$$mode.log 2>&1 || { tail -20 $(B)/report_resize_$$mode.log; exit 1; }; \
+	done
+	cat $(B)/resize_func.rpt $(B)/resize_bist.rpt
+
+$(B)/cts.odb: $(B)/cts.stamp
+	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl > $(B)/cts.log 2>&1 || { tail -20 $(B)/cts.log; exit 1; }
+	for mode in func bist; do \
+	  STAGE=cts MODE=$$mode $(OPENROAD) flow/report_place.tcl > $(B)/report_cts_$$mode.log 2>&1 || { tail -20 $(B)/report_cts_$$mode.log; exit 1; }; \
+	done
+	cat $(B)/cts_func.rpt $(B)/cts_bist.rpt
+
+$(B)/grt.odb: $(B)/grt.stamp
+	$(call TIMED,grt) $(OPENROAD) flow/grt.tcl > $(B)/grt.log 2>&1 || { tail -20 $(B)/grt.log; exit 1; }
+
+$(B)/route.odb: $(B)/route.stamp
+	$(call TIMED,route) $(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -20 $(B)/route.log; exit 1; }
+
+$(B)/final.odb: $(B)/final.stamp
+	$(call TIMED,final) $(OPENROAD) flow/final.tcl > $(B)/final.log 2>&1 || { tail -20 $(B)/final.log; exit 1; }
+
+# GDS
+# KLayout streams the routed DEF with the cells' layouts and the block
+# layouts of the level. The memories have no layout, so their cells stay
+# empty, which GDS_ALLOW_EMPTY lets through.
+KLAYOUT_SCRIPTS := /opt/orfs/flow/util
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_GDS_engine :=
+BLOCK_GDS_top := build/engine/final.gds
+
+$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(KLAYOUT_SCRIPTS)/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BLOCK_VIEWS_$(LEVEL)) \
+	  --reference-dir $(B) --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(B)/final.gds: $(B)/final.odb $(B)/klayout.lyt $(BLOCK_GDS_$(LEVEL))
+	cd $(B) && GDS_ALLOW_EMPTY='fakeregfile.*' $(call TIMED,gds) klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=final.def -rd in_files="$(CELL_GDS) $(abspath $(BLOCK_GDS_$(LEVEL)))" \
+	  -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(KLAYOUT_SCRIPTS)/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+
 # ENGINE VIEWS
 # The top reads the engine's abstract, which the engine's own level builds.
 abstract: $(B)/$(TOP).lef
 
-$(B)/$(TOP).lef: $(B)/place.odb flow/abstract.tcl
+VIEW_STAGE ?= final
+export VIEW_STAGE
+
+$(B)/$(TOP).lef: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl
 	$(OPENROAD) flow/abstract.tcl > $(B)/abstract.log 2>&1 || { tail -20 $(B)/abstract.log; exit 1; }
 
 # A timing view for each corner, each written in a session of its own, since
@@ -101,7 +166,7 @@ $(B)/$(TOP).lef: $(B)/place.odb flow/abstract.tcl
 CORNERS := SS TT FF
 views: $(B)/$(TOP).lef $(foreach corner,$(CORNERS),$(B)/$(TOP)_$(corner).lib)
 
-$(B)/$(TOP)_%.lib: $(B)/place.odb flow/timing_model.tcl $(SDC_DIR)/$(TOP)_func.sdc
+$(B)/$(TOP)_%.lib: $(B)/$(VIEW_STAGE).odb flow/timing_model.tcl $(SDC_DIR)/$(TOP)_func.sdc
 	CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(B)/timing_model_$*.log 2>&1 || { tail -20 $(B)/timing_model_$*.log; exit 1; }
 
 ifeq ($(LEVEL),top)
@@ -147,6 +212,7 @@ ci:
 
 ci-verify:
 	python3 model/test_model.py
+	$(MAKE) four-state
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench,mutants -j 4 --out build/ci/engine
 	signoff run signoff/ldpc_decoder.toml --only lock,design,bench,mutants -j 4 --out build/ci/top
 
@@ -162,3 +228,5 @@ clean:
 	cd $(B) && rm -f *.stamp synth.v synth.log synth_*.txt abc.constr *.odb *.def *.log *.rpt *.png runtime.txt $(TOP).lef
 
 FORCE:
+
+include tests/tests.mk

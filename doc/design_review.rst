@@ -112,7 +112,10 @@ First review
        posterior masks tied high, two mask registers per message memory.
      - hold at FF after clock tree synthesis, hold-buffer count in the run
        record
-     - open: no clock tree yet
+     - after the tree: each memory clocked by its own buffer from a
+       second-level branch, 65 ps ahead of its write-data registers at SS,
+       2,783 hold buffers in all, hold +12.9 ps at FF with placement
+       parasitics (``engine_clock_tree``); routed hold not yet measured
    * - B3
      - The memories draw 324 mW in ``bist`` and the top drop can reach 3.2%.
      - serious
@@ -159,8 +162,10 @@ Second review
        the syndrome is tested again before unload. Reads resume when it is
        not zero. The rule is exact at slot level in the specification and
        the model.
-     - model test of the pause rule, ``minmax`` against the model
-     - model test passed; RTL tested on pausing codewords outside the project bench only
+     - model test of the pause rule, and ``corners`` against the model: the
+       first codeword of its ``layers`` set pauses on a zero syndrome and
+       resumes into a later iteration
+     - passed (``bench_rtl``, twelfth run)
    * - R2
      - In the overlapped march a coupling fault from row ``a`` to ``a + 1``
        hides, because row ``a + 1`` is read while row ``a`` is written.

@@ -45,9 +45,14 @@ outline of 160.272 x 146.88 um. The first synthesis of the full RTL gave about
 route that overflowed in both bands and in the pin channels (run record
 ``engine_first_place``). We therefore size the outline from the synthesized
 engine instead. With about 9,500 um2 of cells and taps after placement at the
-second synthesis, 52% of the core needs about 33,400 um2. We take 191.808 x
-174.96 um, a ratio of 1.10, so that one set of pin budgets holds for the
-plain and the mirrored copies. The rows stop 0.54 um short of the south and
+second synthesis, 52% of the core needed about 33,400 um2, and 191.808 x
+174.96 um was taken. That outline read 55.6% after placement repair and
+56.5% after the clock tree (run records ``engine_repair`` and
+``engine_clock_tree``), since repair, tie cells, hold buffers and the tree
+add about 4% of cells. The outline is therefore 201.312 x 183.6 um, 10% more
+area, a ratio of 1.10, so that one set of pin budgets holds for the plain
+and the mirrored copies. Both sides stay whole multiples of the site and
+row grid and of the M4 and M5 pitch. The rows stop 0.54 um short of the south and
 north edges, where the outermost rails would lose their vias to the straps.
 
 Memory rows
@@ -65,18 +70,18 @@ and the middle row halfway, which leaves two equal bands.
    * - item
      - value
    * - rows (y, um)
-     - 0.576, 70.704, 140.784
+     - 0.576, 75.024, 149.424
    * - each band
-     - 36.5 um
+     - 40.8 um
    * - east-west tracks per band
-     - about 1,010 on M2 and 760 on M4, about 1,330 after the 25% routing
+     - about 1,130 on M2 and 850 on M4, about 1,480 after the 25% routing
        margin
 
 Memory ``k`` of a row sits in pair ``k / 2``. The even memory of a pair is
 mirrored (MY), so that the pins of both face one channel, and memory 8 stands
 alone with its pins toward the east strip. Pairs stand back to back, since
 their backs carry no pins. A pair with its channel is 29.68 um wide, so the
-four pairs and the single memory take 127.08 um and leave a strip of 64.7 um
+four pairs and the single memory take 127.08 um and leave a strip of 74.2 um
 along the east edge. The pin channel is 12.96 um, wider than the 7 um of the
 first plan, because the channels hold the column logic and the memory input
 registers with their hold buffers, and the first global route overflowed
@@ -92,7 +97,7 @@ Pins
 The engine has 219 signal pins, all on the east edge on M4 at a pitch of
 0.432 um (nine tracks). From south to north they come in five groups with
 1.728 um between groups: load bus (76), clocks and resets (5), ring (36), test
-(16) and return bus (86). The groups take 101.5 um of the 174.96 um edge. The
+(16) and return bus (86). The groups take 101.5 um of the 183.6 um edge. The
 core clock pin stands at mid-edge, where the top's clock trunk arrives, so
 the load group lies below the middle and the larger groups above it.
 

@@ -18,8 +18,8 @@ set block [ord::get_db_block]
 # The rows stop two rows short of the south and north edges, where the
 # outermost rails would lose their vias. The size holds the synthesized
 # engine at 52% of the core, as derived in the floorplan notes.
-set width 191.808
-set height 174.96
+set width 201.312
+set height 183.6
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list 0 0.54 $width [expr {$height - 0.54}]]

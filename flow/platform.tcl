@@ -20,3 +20,40 @@ proc corner_libs {corner} {
   lappend libs $lib_dir/fakeregfile_128x64.lib
   return $libs
 }
+
+# Cells kept out of placement, repair and the clock tree. Scan flops,
+# clock gates and latches come only from the netlist and the scan script.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# The slow corner for setup and the fast one for hold, each with its own
+# Liberty and the block views of the level.
+proc read_corners {} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [corner_libs $corner] [block_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc block_libs {corner} {
+  set libs {}
+  foreach lib $::env(BLOCK_LIBS) {
+    lappend libs [string map {_SS.lib _} $lib]${corner}.lib
+  }
+  return $libs
+}
+
+# The flow times the functional and BIST requests to the memories together,
+# and leaves the test controls free so that shift paths get hold repair.
+# Sign-off holds each of them by case analysis in its own mode.
+# The test controls change only at shift's 100 MHz, so their own setup
+# paths are left to sign-off's shift mode.
+proc read_flow_constraints {} {
+  read_sdc $::env(SDC_DIR)/$::env(TOP)_func.sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  foreach pin [get_pins -quiet bist_busy_reg/QN] {
+    unset_case_analysis $pin
+  }
+}

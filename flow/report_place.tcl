@@ -1,15 +1,23 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $::env(OUT_DIR)/place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $::env(OUT_DIR)/$stage.odb
 foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
 source $platform/setRC.tcl
 set mode $::env(MODE)
+if {$stage ni {place resize}} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_DIR)/$::env(TOP)_$mode.sdc
+if {$stage ni {place resize}} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
-set report [open $::env(OUT_DIR)/place_$mode.rpt w]
+set report [open $::env(OUT_DIR)/${stage}_$mode.rpt w]
 puts $report "mode $mode corner SS"
 puts $report "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $report "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
@@ -44,5 +52,5 @@ dict for {kind count} $counts {
   puts $report "${kind} $count"
 }
 close $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/place_${mode}_paths.rpt
-check_setup -verbose > $::env(OUT_DIR)/place_${mode}_check.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/${stage}_${mode}_paths.rpt
+check_setup -verbose > $::env(OUT_DIR)/${stage}_${mode}_check.rpt

@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/platform.tcl
 
 set corner $::env(CORNER)
-read_db $::env(OUT_DIR)/place.odb
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+read_db $::env(OUT_DIR)/$stage.odb
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
@@ -22,7 +23,18 @@ foreach line [split $text "\n"] {
   }
 }
 close $stripped
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $plain_sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
-estimate_parasitics -placement
+# PARASITICS
+# The routed block is extracted; earlier stages are estimated.
+if {$stage eq "final"} {
+  read_spef $::env(OUT_DIR)/final.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(TOP)_$corner $::env(OUT_DIR)/$::env(TOP)_$corner.lib

@@ -1,0 +1,206 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $::env(OUT_DIR)/resize.odb
+read_corners
+set_thread_count $::env(THREADS)
+source $platform/setRC.tcl
+read_flow_constraints
+set_dont_use $dont_use_cells
+
+# MEMORY CLOCK PINS
+# The memories leave the clock net while the registers' tree is built.
+set block [ord::get_db_block]
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend memories $inst
+    foreach pin_name {rclk wclk} {
+      [$inst findITerm $pin_name] disconnect
+    }
+  }
+}
+
+# BLOCK CLOCK PINS
+# At the top the engines' clk pins leave the clock net too, so that the tree
+# builder does not balance the top's registers against each engine's
+# latest internal register.
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    lappend blocks $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree's trunks run.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# MEMORY CLOCK TAPS
+# Each memory gets a buffer beside its clock pins, fed from the nearest
+# second-level branch of the tree, four levels above the pin registers. The
+# memories are then clocked about 40 ps ahead of their pin registers at FF
+# and meet their 50 ps of input hold without buffer chains.
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_2_*_clk_regs [$inst getName]]} {
+    lappend branches $inst
+  }
+}
+if {[llength $memories] && ![llength $branches]} {
+  error "no second-level clock branches found"
+}
+set ::tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach memory $memories {
+  set pin_box [[$memory findITerm rclk] getBBox]
+  set memory_box [$memory getBBox]
+  if {[$pin_box xMin] < ([$memory_box xMin] + [$memory_box xMax]) / 2} {
+    set x [expr {[$memory_box xMin] - 2000}]
+  } else {
+    set x [expr {[$memory_box xMax] + 1000}]
+  }
+  set y [$pin_box yMin]
+  set nearest ""
+  set best 1e12
+  foreach branch $branches {
+    lassign [$branch getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $branch
+    }
+  }
+  set tap [odb::dbInst_create $block $::tap_master "clkbuf_memory_$index"]
+  set net [odb::dbNet_create $block "clknet_memory_$index"]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect [[$nearest findITerm Y] getNet]
+  [$tap findITerm Y] connect $net
+  foreach pin_name {rclk wclk} {
+    [$memory findITerm $pin_name] connect $net
+  }
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  incr index
+}
+global_connect
+
+# ENGINE CLOCK TRUNK
+# The engines' clk pins are fed ahead of the registers' tree by a trunk of
+# their own up the spine: a buffer at the clock port, one at the middle of
+# the spine, one level with each pair of engine pins, and a buffer beside
+# each pin, so the four copies see equal wire. A delay line between the
+# clock port and the registers' tree then sets the top's registers late by
+# as much as the engines' FF hold on paths into them needs, one stage at a
+# time while paths out of the engines keep more hold margin than paths into
+# them.
+proc worst_hold {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc block_hold {} {
+  estimate_parasitics -placement
+  set inputs [get_pins -of_objects [get_cells u_engine_*] -filter "direction==input && name!~ring* && name!~scan*"]
+  set outputs [get_pins -of_objects [get_cells u_engine_*] -filter "direction==output && name!~ring* && name!~scan*"]
+  set into [worst_hold [find_timing_paths -path_delay min -corner FF -to $inputs -group_path_count 20]]
+  set out_of [worst_hold [find_timing_paths -path_delay min -corner FF -from $outputs -group_path_count 20]]
+  return [list $into $out_of]
+}
+
+proc clock_buffer {name driver x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::tap_master $name]
+  set net [odb::dbNet_create $block "clknet_[string range $name 7 end]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+if {[llength $blocks]} {
+  set port_net [[$block findBTerm clk] getNet]
+  set tree_loads [$port_net getITerms]
+  set port_box [[$block findBTerm clk] getBBox]
+  set spine_x [$port_box xMin]
+  set pin_y {}
+  foreach engine $blocks {
+    lappend pin_y [[[$engine findITerm clk] getBBox] yMin]
+  }
+  set south_y [tcl::mathfunc::min {*}$pin_y]
+  set north_y [tcl::mathfunc::max {*}$pin_y]
+  set middle_y [expr {($south_y + $north_y) / 2}]
+
+  set port_trunk [clock_buffer clkbuf_spine_port $port_net $spine_x 3000]
+  set middle [clock_buffer clkbuf_spine_middle $port_trunk $spine_x $middle_y]
+  set south [clock_buffer clkbuf_spine_south $middle $spine_x $south_y]
+  set north [clock_buffer clkbuf_spine_north $middle $spine_x $north_y]
+  foreach engine $blocks {
+    set pin_box [[$engine findITerm clk] getBBox]
+    set engine_box [$engine getBBox]
+    if {[$pin_box xMin] < ([$engine_box xMin] + [$engine_box xMax]) / 2} {
+      set x [expr {[$engine_box xMin] - 3000}]
+    } else {
+      set x [expr {[$engine_box xMax] + 2000}]
+    }
+    set feed [expr {[$pin_box yMin] == $south_y ? $south : $north}]
+    set net [clock_buffer "clkbuf_[$engine getName]" $feed $x [$pin_box yMin]]
+    [$engine findITerm clk] connect $net
+  }
+  global_connect
+
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  lassign [block_hold] into out_of
+  puts "engine hold at FF with no delay line: into [format %.1f $into] ps, out of [format %.1f $out_of] ps"
+
+  set previous $port_net
+  set stages 0
+  while {$into < $out_of && $stages < 12} {
+    set net [clock_buffer "clkbuf_delay_$stages" $previous $spine_x [expr {6000 + 1500 * $stages}]]
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set previous $net
+    incr stages
+    lassign [block_hold] into out_of
+    puts "delay line of $stages stages: engine hold at FF into [format %.1f $into] ps, out of [format %.1f $out_of] ps"
+  }
+  global_connect
+}
+
+# TIMING AFTER THE TREE
+# Port budgets count from the tree's mean arrival once it is built.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $::env(OUT_DIR)/cts_latency.rpt
+write_db $::env(OUT_DIR)/cts_tree.odb
+
+repair_timing -hold -hold_margin 15 -setup_margin 0
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(OUT_DIR)/cts.odb

@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $::env(OUT_DIR)/route.odb
+foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
+  read_liberty $lib
+}
+set_thread_count $::env(THREADS)
+source $platform/setRC.tcl
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+
+# HAND-OFF VIEWS
+write_db $::env(OUT_DIR)/final.odb
+write_def $::env(OUT_DIR)/final.def
+write_verilog $::env(OUT_DIR)/final.v
+write_verilog -include_pwr_gnd $::env(OUT_DIR)/final_pg.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/final.spef
+
+set ::clock_tree_built 1
+read_flow_constraints
+read_spef $::env(OUT_DIR)/final.spef
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT_DIR)/final.png

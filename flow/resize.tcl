@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $::env(OUT_DIR)/place.odb
+read_corners
+set_thread_count $::env(THREADS)
+source $platform/setRC.tcl
+read_flow_constraints
+set_dont_use $dont_use_cells
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, and the posterior
+# memories' write masks alone take 1,152 pins of the constant one. Each
+# load gets its own tie cell beside it.
+foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
+  lassign [split $tie /] cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+# Hold waits for the clock tree.
+repair_timing -setup -setup_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+write_db $::env(OUT_DIR)/resize.odb
