@@ -181,14 +181,15 @@ route-check: $(B)/place.odb
 	$(call TIMED,route_check) xvfb-run -a openroad -no_init -gui flow/route_check.tcl > $(B)/route_check.log 2>&1 || { tail -20 $(B)/route_check.log; exit 1; }
 
 # CHECKS
-check-floorplan: $(B)/place.odb
-	openroad -python -exit flow/check_floorplan.py $(B)/place.odb $(LEVEL)
+CHECK_STAGE ?= place
+check-floorplan: $(B)/$(CHECK_STAGE).odb
+	openroad -python -exit flow/check_floorplan.py $(B)/$(CHECK_STAGE).odb $(LEVEL)
 
 # The engine through global placement, held to its constraints and layout.
 ci-place:
-	$(MAKE) LEVEL=engine place
+	$(MAKE) LEVEL=engine resize
 	$(MAKE) LEVEL=engine check-constraints
-	$(MAKE) LEVEL=engine check-floorplan
+	$(MAKE) LEVEL=engine check-floorplan CHECK_STAGE=resize
 
 check-constraints: $(B)/place.odb
 	for mode in $(MODES); do \
@@ -202,6 +203,22 @@ check-constraints: $(B)/place.odb
 # on the top's netlist.
 early: $(B)/$(EARLY_INPUT_$(LEVEL))
 	signoff run signoff/$(TOP).toml --early $(B)/$(EARLY_INPUT_$(LEVEL))
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each
+# (the engine first, since the top's levels check reads its verdict), and
+# the project's own checks of what the command does not measure.
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=engine final views
+	$(MAKE) LEVEL=top final
+	failed=""; \
+	signoff run signoff/ldpc_engine.toml || failed="$$failed engine"; \
+	signoff run signoff/ldpc_decoder.toml || failed="$$failed top"; \
+	$(MAKE) LEVEL=engine scan-sim SCAN_DB=build/engine/final.odb || failed="$$failed engine-scan"; \
+	$(MAKE) LEVEL=top scan-sim SCAN_DB=build/top/final.odb ENGINE_DB=build/engine/final.odb || failed="$$failed top-scan"; \
+	$(MAKE) four-state || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 # Verification and layout run side by side: the sign-off command on the
@@ -230,3 +247,4 @@ clean:
 FORCE:
 
 include tests/tests.mk
+include flow/metrics/metrics.mk

@@ -33,4 +33,5 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+global_connect
 write_db $::env(OUT_DIR)/resize.odb

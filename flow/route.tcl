@@ -18,4 +18,5 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(OUT_DIR)/route_antennas.rpt
 
+global_connect
 write_db $::env(OUT_DIR)/route.odb

@@ -72,3 +72,40 @@ total. A dash is a figure that the run did not measure.
      - -
      - -
      - 159,414 die
+   * - ``engine_repair``
+     - engine
+     - placement repair
+     - +11.9 (``func``), +20.1 (``bist``)
+     - 0
+     - -7.0
+     - -
+     - -
+     - 33,558 core, 55.6% used
+   * - ``engine_clock_tree``
+     - engine
+     - clock tree, larger outline
+     - +8.8
+     - 0
+     - +12.9 (FF)
+     - -
+     - -
+     - 36,961 core, 50.9% used
+   * - ``top_clock_tree``
+     - top
+     - clock tree
+     - -0.8
+     - -0.8
+     - +8.4 (SS), +14.6 (FF)
+     - -
+     - -
+     - 174,220 die
+   * - ``scan_shift``
+     - both
+     - scan-shift and four-state simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+

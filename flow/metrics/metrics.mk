@@ -1,0 +1,88 @@
+# METRICS
+# The project's own figures for the targets that sign-off doesn't measure.
+# Each script writes 'name value' lines to a report in build/metrics/ and
+# fails when a target is missed. They read the databases of one stage and
+# never rebuild them, so a missing database fails the script.
+METRICS_STAGE ?= place
+METRICS_DIR := build/metrics
+METRICS_THREADS ?= 4
+METRICS_TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(METRICS_DIR)/runtime.txt
+
+.PHONY: metrics flat-timing flat-netlists ir-bist
+
+metrics:
+	@mkdir -p $(METRICS_DIR)
+	@rm -f $(METRICS_DIR)/$(LEVEL)_$(METRICS_STAGE).rpt
+	LEVEL=$(LEVEL) METRICS_DB=$(B)/$(METRICS_STAGE).odb METRICS_ENGINE_DB=build/engine/$(METRICS_STAGE).odb \
+	METRICS_SPEF=$(if $(filter final,$(METRICS_STAGE)),$(B)/final.spef,none) \
+	METRICS_REPORT=$(METRICS_DIR)/$(LEVEL)_$(METRICS_STAGE).rpt \
+	$(call METRICS_TIMED,metrics_$(LEVEL)_$(METRICS_STAGE)) $(OPENROAD) -threads $(METRICS_THREADS) flow/metrics/metrics.tcl \
+	  > $(METRICS_DIR)/$(LEVEL)_$(METRICS_STAGE).log 2>&1; status=$$?; \
+	cat $(METRICS_DIR)/$(LEVEL)_$(METRICS_STAGE).rpt; grep -E '^(MISS|Error)' $(METRICS_DIR)/$(LEVEL)_$(METRICS_STAGE).log; exit $$status
+
+# FLAT TIMING
+# Both levels' netlists in sta, the engine linked four times, one session for
+# each mode and corner. FLAT_STAGE=place times the placed databases with
+# parasitics estimated from placement and ideal clocks, until the final
+# netlists and SPEF exist. Sign-off's own views can be named instead, with
+# {CORNER} (SS, FF) or {corner} (slow, fast) in a SPEF path.
+FLAT_STAGE ?= final
+ifeq ($(FLAT_STAGE),place)
+FLAT_TOP_NETLIST ?= $(METRICS_DIR)/top_place.v
+FLAT_ENGINE_NETLIST ?= $(METRICS_DIR)/engine_place.v
+FLAT_TOP_SPEF ?= $(METRICS_DIR)/top_place.spef
+FLAT_ENGINE_SPEF ?= $(METRICS_DIR)/engine_place.spef
+FLAT_CLOCKS ?= ideal
+FLAT_NETLISTS := flat-netlists
+else
+FLAT_TOP_NETLIST ?= build/top/final.v
+FLAT_ENGINE_NETLIST ?= build/engine/final.v
+FLAT_TOP_SPEF ?= build/top/final.spef
+FLAT_ENGINE_SPEF ?= build/engine/final.spef
+FLAT_CLOCKS ?= propagated
+FLAT_NETLISTS :=
+endif
+FLAT_SESSIONS := $(foreach mode,func bist,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+
+# Every session runs to its end, and the target fails afterwards if any of
+# them failed or left no status.
+flat-timing: $(FLAT_SESSIONS)
+	@for session in $(FLAT_SESSIONS:flat-timing-%=%); do \
+	  test "$$(cat $(METRICS_DIR)/flat_$$session.status 2>/dev/null)" = 0 || { echo "flat timing $$session failed"; failed=1; }; \
+	done; test -z "$$failed"
+
+flat-timing-%: $(FLAT_NETLISTS)
+	@mkdir -p $(METRICS_DIR)
+	@rm -f $(METRICS_DIR)/flat_$*.status $(METRICS_DIR)/flat_$*.rpt
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+	FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' FLAT_ENGINE_SPEF='$(FLAT_ENGINE_SPEF)' FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_REPORT=$(METRICS_DIR)/flat_$*.rpt \
+	$(call METRICS_TIMED,flat_$*) sta -no_init -exit flow/metrics/flat_timing.tcl \
+	  > $(METRICS_DIR)/flat_$*.log 2>&1; echo $$? > $(METRICS_DIR)/flat_$*.status; \
+	cat $(METRICS_DIR)/flat_$*.rpt; grep -E '^(MISS|Error)' $(METRICS_DIR)/flat_$*.log; true
+
+flat-netlists: flat-netlist-engine flat-netlist-top
+
+flat-netlist-%:
+	@mkdir -p $(METRICS_DIR)
+	NETLIST_DB=build/$*/place.odb NETLIST=$(METRICS_DIR)/$*_place.v NETLIST_SPEF=$(METRICS_DIR)/$*_place.spef \
+	BLOCK_LIBS="$(BLOCK_LIBS_$*)" $(OPENROAD) flow/metrics/write_netlist.tcl > $(METRICS_DIR)/netlist_$*.log 2>&1 \
+	  || { tail -5 $(METRICS_DIR)/netlist_$*.log; exit 1; }
+
+# IR DROP BY MODE
+# The engine first, whose logic power and drop the top's analysis takes up.
+ir-bist:
+	@mkdir -p $(METRICS_DIR)
+	@rm -f $(METRICS_DIR)/ir_engine_$(METRICS_STAGE).rpt $(METRICS_DIR)/ir_top_$(METRICS_STAGE).rpt
+	LEVEL=engine TOP=ldpc_engine IR_DB=build/engine/$(METRICS_STAGE).odb IR_THREADS=$(METRICS_THREADS) \
+	IR_REPORT=$(METRICS_DIR)/ir_engine_$(METRICS_STAGE).rpt \
+	$(call METRICS_TIMED,ir_engine_$(METRICS_STAGE)) $(OPENROAD) flow/metrics/ir_bist.tcl \
+	  > $(METRICS_DIR)/ir_engine_$(METRICS_STAGE).log 2>&1; engine=$$?; \
+	LEVEL=top TOP=ldpc_decoder IR_DB=build/top/$(METRICS_STAGE).odb IR_THREADS=$(METRICS_THREADS) \
+	IR_ENGINE_REPORT=$(METRICS_DIR)/ir_engine_$(METRICS_STAGE).rpt IR_REPORT=$(METRICS_DIR)/ir_top_$(METRICS_STAGE).rpt \
+	$(call METRICS_TIMED,ir_top_$(METRICS_STAGE)) $(OPENROAD) flow/metrics/ir_bist.tcl \
+	  > $(METRICS_DIR)/ir_top_$(METRICS_STAGE).log 2>&1; top=$$?; \
+	grep -hE '^(MISS|Error)' $(METRICS_DIR)/ir_engine_$(METRICS_STAGE).log $(METRICS_DIR)/ir_top_$(METRICS_STAGE).log; \
+	cat $(METRICS_DIR)/ir_engine_$(METRICS_STAGE).rpt $(METRICS_DIR)/ir_top_$(METRICS_STAGE).rpt; \
+	test $$engine -eq 0 -a $$top -eq 0
