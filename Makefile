@@ -230,8 +230,8 @@ ci:
 ci-verify:
 	python3 model/test_model.py
 	$(MAKE) four-state
-	signoff run signoff/ldpc_engine.toml --only lock,design,bench,mutants -j 4 --out build/ci/engine
-	signoff run signoff/ldpc_decoder.toml --only lock,design,bench,mutants -j 4 --out build/ci/top
+	signoff run signoff/ldpc_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/engine
+	signoff run signoff/ldpc_decoder.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top
 
 ci-layout: ci-place
 	$(MAKE) LEVEL=engine early

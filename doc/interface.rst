@@ -348,8 +348,10 @@ dispatcher until the march is done. A codeword that arrives meanwhile waits at
 its stream, and a codeword in flight is finished first. BIST_STATUS and each
 engine's BIST_RESULT read zero from the start write on and are set when the
 march ends. A start written while an earlier start is still crossing into the
-core, or while the core is in reset, is delivered afterwards. A start is
-ignored by an engine whose march is running. With several memories failing in
+core, or while the core is in reset, is delivered afterwards. A start written
+while an engine's march is running is kept, and that engine runs a second
+march once the first ends. BIST_STATUS and that engine's BIST_RESULT then
+read zero until the second march ends. With several memories failing in
 one cycle, the lowest index is reported, and the index reads zero when the
 march passes.
 Dispatch resumes when all four engines are done, unless CONTROL[1] holds it.

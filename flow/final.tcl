@@ -8,7 +8,12 @@ set_thread_count $::env(THREADS)
 source $platform/setRC.tcl
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold's cells take fillers of their own implant.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement
 

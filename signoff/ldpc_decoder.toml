@@ -34,3 +34,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL passes the engine chains straight through"
+
+[[coverage.exclude]]
+module = "ldpc_fast_update"
+text = ["4'd2: result = 4'd9;", "default: result = 4'd0;"]
+reason = "inverse() is only applied to the code coefficients h_L[c] of the specification, and none of them is 2 or 0"
+
+[[coverage.exclude]]
+module = "ldpc_ring_master"
+text = ["end else if (reset_returned) begin"]
+reason = "the ring reset passes one register in each of the four engine nodes, so a ring reset of the specified minimum of 4 ring_clk cycles is already back at the top node in the first cycle after it ends there, and reset_returned is never low with both resets high"

@@ -55,3 +55,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[coverage.exclude]]
+module = "ldpc_fast_update"
+text = ["4'd2: result = 4'd9;", "default: result = 4'd0;"]
+reason = "inverse() is only applied to the code coefficients h_L[c] of the specification, and none of them is 2 or 0"

@@ -588,6 +588,7 @@ module ldpc_decoder_tb;
   int          rotated_engines [MAX_VECTORS];    // engines that returned each rotated codeword, one bit each
   int          dec_ready_level = 100;
   int          dec_ready_left = 0;
+  bit          dec_hold_end = 1'b0;                  // leave the last beats of a codeword untaken
 
   task automatic clear_engine_order();
     for (int engine = 0; engine < 4; engine++) begin
@@ -724,7 +725,7 @@ module ldpc_decoder_tb;
       dec_ready_left--;
       dec_ready <= random_range(1, 100) <= dec_ready_level;
     end else begin
-      dec_ready <= 1'b1;
+      dec_ready <= !(dec_hold_end && return_beat >= OUT_BEATS - 4);
     end
   end
 
@@ -1490,8 +1491,46 @@ module ldpc_decoder_tb;
     end
   endtask
 
+  // A second start while the marches run, with engine 0 still holding a
+  // codeword at the return. The start reaches the core a fixed number of clk
+  // cycles after its header, and the codeword is let go just ahead of it, so
+  // that engine 0 is sent its first start as the second one arrives. The
+  // caller resets the core once the first marches of the other engines are
+  // over, which saves the time of the marches that follow.
+  localparam longint RESTART_RELEASE = 16;     // clk cycles from the ring edge that drives the header
+  localparam longint RESTART_RESET   = 6000;   // clk cycles from the first start, past a whole march
+
+  task automatic restart_bist(output longint start_clk);
+    longint      sent;
+    longint      sent_clk;
+    longint      done_clk;
+    longint      release_clk;
+    logic [15:0] data;
+    int          held;
+    held = record_count;
+    dec_hold_end = 1'b1;
+    send_picked(0, SET_WORKLOAD, PICK_QUICK, 0);
+    wait (return_record == held && return_beat == OUT_BEATS - 4);
+    wait_cycles(20);
+    start_bist(start_clk);
+    ring_settle(30);
+    fork
+      ring_drive(ring_head(1'b0, NODE_TOP, REG_CONTROL), 16'h0001, sent, sent_clk);
+      begin
+        @(posedge ring_clk);
+        release_clk = cycle + RESTART_RELEASE;
+        wait (cycle >= release_clk);
+        dec_hold_end = 1'b0;
+      end
+    join
+    ring_await(ring_head(1'b0, NODE_TOP, REG_CONTROL), sent, data, done_clk);
+    expect_register(NODE_TOP, REG_BIST_STATUS, 16'h0000, "BIST_STATUS after a second start");
+    if (records[held].done_cycle < 0) check_failed("the codeword held at the return did not leave when let go");
+  endtask
+
   task automatic test_bist();
     longint cycles;
+    longint deadline;
     longint start_clk;
     longint done_clk;
     longint last_busy;
@@ -1517,9 +1556,10 @@ module ldpc_decoder_tb;
       end
     end
 
-    // Core reset during BIST
-    start_bist(start_clk);
-    wait_cycles(random_range(200, 3000));
+    // Second start while the marches run, then a core reset during them
+    restart_bist(start_clk);
+    deadline = start_clk + RESTART_RESET + random_range(0, 1500);
+    wait (cycle >= deadline);
     core_reset(RESET_CYCLES, 1'b0, 1'b0);
     ring_settle(CONFIG_SETTLE);
     expect_register(NODE_TOP, REG_BIST_STATUS, 16'h0000, "BIST_STATUS after core reset");
