@@ -47,7 +47,7 @@ SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(TOP)_$(mode).sdc)
 OPENROAD := openroad -no_init -exit
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(B))/runtime.txt
 
-.PHONY: synth floorplan pdn place resize cts grt route final abstract views route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place resize cts grt route eco final abstract views route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
@@ -79,6 +79,8 @@ $(B)/grt.stamp: $(B)/cts.odb flow/grt.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/route.stamp: $(B)/grt.odb flow/route.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
+$(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/platform.tcl $(SDC_DIR)/$(TOP)_func.sdc FORCE
+	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/final.stamp: $(B)/route.odb flow/final.tcl flow/platform.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 
@@ -105,6 +107,7 @@ resize: $(B)/resize.odb
 cts: $(B)/cts.odb
 grt: $(B)/grt.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 final: $(B)/final.gds
 
 $(B)/resize.odb: $(B)/resize.stamp
@@ -126,6 +129,13 @@ $(B)/grt.odb: $(B)/grt.stamp
 
 $(B)/route.odb: $(B)/route.stamp
 	$(call TIMED,route) $(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -20 $(B)/route.log; exit 1; }
+
+# The ECO stage repairs slew, hold and setup on the extracted routed
+# database and reroutes what it changed. It is not yet part of the chain to
+# the final database: its first run left the detailed router with 469,000
+# violations (run record top_route).
+$(B)/eco.odb: $(B)/eco.stamp
+	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl > $(B)/eco.log 2>&1 || { tail -20 $(B)/eco.log; exit 1; }
 
 $(B)/final.odb: $(B)/final.stamp
 	$(call TIMED,final) $(OPENROAD) flow/final.tcl > $(B)/final.log 2>&1 || { tail -20 $(B)/final.log; exit 1; }

@@ -1,0 +1,88 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $::env(OUT_DIR)/route.odb
+read_corners
+set_thread_count $::env(THREADS)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# One set of extraction rules serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/eco_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(OUT_DIR)/eco_route.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+
+# PORT BUFFERS
+# Every switching port meets a buffer before any logic.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set plain 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set plain 0
+    }
+  }
+  if {!$plain} {
+    set box [$bterm getBBox]
+    regsub -all {[^A-Za-z0-9]} $name _ plain_name
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name port_buffer_$plain_name -net_name port_net_$plain_name
+    puts "port buffer for $name"
+  }
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+repair_design
+repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_connect
+
+# REROUTE
+# Nets of every cell that is new or has moved lose their wires, and the
+# router rebuilds them from new guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets rerouted: [dict size $touched]"
+global_route -end_incremental -allow_congestion
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
+detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt
+
+write_db $::env(OUT_DIR)/eco.odb
