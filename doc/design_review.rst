@@ -103,7 +103,9 @@ First review
      - Column logic beside its memory, lanes and syndrome in the bands, only
        port and control logic in the east strip.
      - global route of the first engine floorplan with its congestion map
-     - open: overflow of 189,458 at 79% (``engine_first_place``); outline enlarged (``engine_outline``), not routed again
+     - open: overflow of 189,458 at 79% (``engine_first_place``); on the
+       201.312 x 183.6 um outline, 52,690 after twenty rounds, about 60% of
+       it in gcells at the memories' pin edges (``engine_global_route``)
    * - B2
      - Memory input hold of 50 ps on about 2,200 pins needs about 10,000 hold
        buffers per engine with aligned clocks.
@@ -131,7 +133,9 @@ First review
      - Seven chains per engine, about 9,200 engine flops, outline about
        160 x 146 um.
      - flop count at first synthesis, scan-shift simulation of every chain
-     - open: 10,013 engine flops against 9,240 (``engine_outline``)
+     - open: 10,149 engine flops against 9,240; every chain shifts
+       correctly, engine chains up to 1,515 and top chains up to 1,727
+       flops (``scan_shift``)
    * - B5
      - March C- at one operation a cycle takes 8,960 cycles for seven
        backgrounds.

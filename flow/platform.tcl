@@ -56,4 +56,12 @@ proc read_flow_constraints {} {
   foreach pin [get_pins -quiet bist_busy_reg/QN] {
     unset_case_analysis $pin
   }
+
+  # With scan_en free, the lockup latches' paths between ring_clk and clk
+  # would be timed at the functional clocks' arbitrary phase. Only shift
+  # times them, with both clocks at 100 MHz.
+  set lockups [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $lockups]} {
+    set_false_path -through $lockups
+  }
 }

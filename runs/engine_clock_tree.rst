@@ -38,8 +38,12 @@ Trials on the earlier placement
 Two more faults were found in the same trials. The tree builder stopped on
 CTS-0118, since the dummy load cell it picks has no layout
 (``-dont_use_dummy_load`` now). The lockup latch paths from ``ring_clk`` to
-``clk`` read -268 ps of hold in the flow, which only ``shift`` times: the
-``func`` and ``bist`` SDCs now make them false, with a comment.
+``clk`` read -268 ps of hold in the flow, which leaves the scan enable free
+and so timed them at the functional clocks' phase. Only ``shift`` times
+them, so the flow's own constraints now make them false. (A first version
+put the exception in the ``func`` and ``bist`` SDCs; the sign-off command
+found that it matched no path there, since scan enable is held at 0, and it
+was taken out again.)
 
 The engine placement repair also left one TIEHI cell driving 1,153 pins,
 the posterior memories' write masks across the whole core. The repair stage

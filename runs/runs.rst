@@ -108,4 +108,21 @@ total. A dash is a figure that the run did not measure.
      - -
      - -
      - -
-
+   * - ``top_route``
+     - top
+     - detailed route, extraction on a copy
+     - -18.0 (sign-off, routed)
+     - -
+     - -5.5 (FF)
+     - 0
+     - 0
+     - 174,220 die
+   * - ``engine_global_route``
+     - engine
+     - global route
+     - -955 (global-route estimates)
+     - -
+     - -128
+     - 52,690
+     - -
+     - 36,961 core, 50.9% used

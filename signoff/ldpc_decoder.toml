@@ -29,6 +29,41 @@ sdc = ["flow/constraints/ldpc_decoder_shift.sdc"]
 name = "bist"
 sdc = ["flow/constraints/ldpc_decoder_bist.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow puts where a scan chain passes from one clock to the other, so that shift keeps half a cycle of hold margin"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_valid_reg", "u_dispatcher.g_bist[*].done_reg", "u_ring_master.copy_ack_reg", "u_ring_master.copy_request_reg", "u_ring_master.dirty_reg", "u_ring_master.start_request_reg", "u_ring_master.start_seen_reg"]
+reason = "handshake and flag bits between the core clock and the ring clock, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_stage_one_reg", "u_reset_sync.sync_stage_two_reg"]
+reason = "the asynchronous reset pin enters only the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dispatcher.g_bist[*].fail_reg"]
+to = ["u_ring_master.status_fail[*]_reg"]
+reason = "each engine's BIST fail flag holds from the end of its march, and the ring side loads it once the done flag has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.transfer_reg"]
+to = ["dispatch_hold_reg"]
+reason = "the ring loads its transfer register as it raises copy_ack, and the core loads dispatch_hold from it only once copy_ack has passed its synchronizer, while the transfer register holds"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_engine_ne.scan_in", "u_engine_nw.scan_in", "u_engine_se.scan_in", "u_engine_sw.scan_in"]
+reason = "lockup latches into the engines' scan chain 3, whose first flops are on the ring clock; the path carries data only in shift, where both clocks come from the tester at 100 MHz"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

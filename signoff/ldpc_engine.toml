@@ -23,6 +23,35 @@ sdc = ["flow/constraints/ldpc_engine_shift.sdc"]
 name = "bist"
 sdc = ["flow/constraints/ldpc_engine_bist.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow puts where a scan chain passes from one clock to the other, so that shift keeps half a cycle of hold margin"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done_reg", "config_valid_reg", "u_ring_node.copy_ack_reg", "u_ring_node.copy_request_reg", "u_ring_node.dirty_reg"]
+reason = "handshake and flag bits between the core clock and the ring clock, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_fail_memory[*]_reg", "bist_fail_reg"]
+to = ["u_ring_node.bist_result[*]_reg"]
+reason = "the BIST result holds from the end of the march, and the ring side loads it once the done flag has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.transfer[*]_reg"]
+to = ["fast_limit[*]_reg", "min_max_limit[*]_reg"]
+reason = "the ring loads its transfer register as it raises copy_ack, and the core loads the limits from it only once copy_ack has passed its synchronizer, while the transfer register holds"
+
+[[crossing]]
+scheme = "static"
+from = ["engine_id_q[*]_reg"]
+to = ["ring_out_data[*]_reg", "u_ring_node.read_own_reg", "u_ring_node.write_limits_reg"]
+reason = "engine_id is tied at the top for each copy, so its register holds one value from the first core clock after power-up, long before the ring is used"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

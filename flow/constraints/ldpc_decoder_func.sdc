@@ -102,18 +102,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_c
 set_false_path -hold -from [get_clocks ring_clk] -to $core_crossings
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_crossings
 set_false_path -hold -from [get_clocks clk] -to $ring_crossings
-
-# SCAN LOCKUPS
-# A lockup latch passes a chain from one clock to the other. With scan_en
-# held at 0 the next flop takes D and ignores its scan input, so the path
-# through the latch carries nothing here. It is bounded by the shift period,
-# the only use of these paths, and its hold check is cut like that of any
-# crossing. The shift mode times it, with both clocks at 100 MHz. The
-# latches exist once the flow has stitched the chains.
-set lockups [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockups]} {
-  foreach {launch capture} {ring_clk clk clk ring_clk} {
-    set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -through $lockups -to [get_clocks $capture]
-    set_false_path -hold -from [get_clocks $launch] -through $lockups -to [get_clocks $capture]
-  }
-}
