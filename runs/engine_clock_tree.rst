@@ -40,10 +40,9 @@ CTS-0118, since the dummy load cell it picks has no layout
 (``-dont_use_dummy_load`` now). The lockup latch paths from ``ring_clk`` to
 ``clk`` read -268 ps of hold in the flow, which leaves the scan enable free
 and so timed them at the functional clocks' phase. Only ``shift`` times
-them, so the flow's own constraints now make them false. (A first version
-put the exception in the ``func`` and ``bist`` SDCs; the sign-off command
-found that it matched no path there, since scan enable is held at 0, and it
-was taken out again.)
+them at the real phase, so the flow's own constraints make them false. The
+``func`` and ``bist`` SDCs bound them by the shift period from the latch to
+the other clock, with their hold cut (run record ``top_route``).
 
 The engine placement repair also left one TIEHI cell driving 1,153 pins,
 the posterior memories' write masks across the whole core. The repair stage

@@ -41,10 +41,14 @@ rules in the kit (N/A). The first runs failed these:
   The engine's configuration got its own entries, which pass 8 of 8 on the
   engine's clock-tree netlist.
 - constrained: the lockup latch paths between ``ring_clk`` and ``clk`` had
-  no bound, because both SDCs made them false. A maximum delay of the shift
-  period in their place passed constrained but failed exceptions, which
-  found that neither direction matches a path with scan enable held at 0.
-  The SDCs now carry no lockup exception at all, as before.
+  no bound, because both SDCs made them false through the latches' outputs.
+  A maximum delay of the shift period through the same pins passed
+  constrained but failed exceptions: a latch output starts its paths, so no
+  path passes through it. Without any exception the paths failed slack
+  (-52.6 ps setup into ``u_engine_se/scan_in[3]``, -123.3 ps hold into
+  ``u_stream_0.pin_data[63]_reg``). The SDCs now bound the paths from each
+  latch to the other clock by the shift period and cut their hold, and
+  constrained, exceptions and slack (but for the misses below) pass.
 - slack: output setup -18.0 ps from ``u_engine_sw/scan_out[1]`` to
   ``scan_out[1]`` (2 endpoints), hold -5.5 ps at FF from ``ld_sw_valid_reg``
   into ``u_engine_sw/ld_valid`` (16 endpoints), in every mode.

@@ -103,3 +103,24 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_c
 set_false_path -hold -from [get_clocks ring_clk] -to $core_crossings
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_crossings
 set_false_path -hold -from [get_clocks clk] -to $ring_crossings
+
+# SCAN LOCKUPS
+# Lockup latches pass chain 0 from the ring flops to the core flops, and
+# each chain from the top's core flops into its engine, where chain 3 starts
+# on ring flops. With scan_en held at 0 the next flop takes D and ignores its
+# scan input, so the paths from the latches to the other clock carry nothing
+# here. They are bounded by the shift period, their only use, and their hold
+# checks are cut like those of any crossing. The shift mode times them, with
+# both clocks at 100 MHz. The latches exist once the flow has stitched the
+# chains.
+set ring_lockups [get_cells -quiet scan_lockup_ring]
+set core_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $ring_lockups]} {
+  set core_lockups [lsearch -all -inline -not -exact $core_lockups [lindex $ring_lockups 0]]
+  set_max_delay 10000 -ignore_clock_latency -from $ring_lockups -to [get_clocks clk]
+  set_false_path -hold -from $ring_lockups -to [get_clocks clk]
+}
+if {[llength $core_lockups]} {
+  set_max_delay 10000 -ignore_clock_latency -from $core_lockups -to [get_clocks ring_clk]
+  set_false_path -hold -from $core_lockups -to [get_clocks ring_clk]
+}

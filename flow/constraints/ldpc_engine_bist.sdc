@@ -76,3 +76,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_c
 set_false_path -hold -from [get_clocks ring_clk] -to $core_crossings
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_crossings
 set_false_path -hold -from [get_clocks clk] -to $ring_crossings
+
+# SCAN LOCKUPS
+# The lockup latch of chain 3 passes it from its ring flops to its core
+# flops. With scan_en held at 0 the next flop takes D and ignores its scan
+# input, so the path from the latch carries nothing here. It is bounded by
+# the shift period, its only use, and its hold check is cut like that of any
+# crossing. The shift mode times it, with both clocks at 100 MHz. The latch
+# exists once the flow has stitched the chains.
+set ring_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $ring_lockups]} {
+  set_max_delay 10000 -ignore_clock_latency -from $ring_lockups -to [get_clocks clk]
+  set_false_path -hold -from $ring_lockups -to [get_clocks clk]
+}
