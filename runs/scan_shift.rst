@@ -48,7 +48,13 @@ one flop's scan input left open, chain 5 failed 256 of 256 bits in both
 runs. With ``scan_lockup_3`` bypassed, chain 3 failed 137 of 256 bits, only
 in the run with ``ring_clk`` early.
 
-The routed databases have not been simulated yet.
+After placement repair and the clock tree the engine's chains still shift:
+``make scan-sim LEVEL=engine SCAN_DB=build/engine/cts.odb`` passed the shift
+of all seven chains (lengths unchanged, 1,515 the longest) and failed only
+the length limit. The floorplan check's own chain tracer, by contrast, stops
+at the buffers that repair put into scan nets ("chain 3 does not reach
+scan_out[3]" on the repaired database); the simulation is the check of
+record. The routed databases have not been simulated yet.
 
 Four-state reset
 ================
