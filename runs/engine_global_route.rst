@@ -68,7 +68,12 @@ included, but raised the wire and the overflow, so 0.60 stays.
 
 Setup on the global-route estimates read -955 ps and hold -128 ps before
 repair, against +8.8 ps and +12.9 ps with placement estimates after the
-tree. The paths were not read in this session.
+tree. Electrical repair then fixed 399 nets (747 buffers), and setup repair
+brought the worst path to -216 ps with 4,131 buffers, 420 cloned gates and
+1.2% more area, worst at a sorter input vector. Hold repair, from -128 ps at
+a message memory's write-data pin, had not ended 45 minutes later, and the
+run was stopped there, so no global-route database was written. The paths
+were not read in this session.
 
 What follows
 ============
