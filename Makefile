@@ -1,6 +1,6 @@
 LEVEL ?= engine
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-THREADS_engine := 8
+THREADS_engine := 7
 THREADS_top := 8
 SLANG_ARGS ?=
 

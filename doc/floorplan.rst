@@ -80,12 +80,19 @@ and the middle row halfway, which leaves two equal bands.
 Memory ``k`` of a row sits in pair ``k / 2``. The even memory of a pair is
 mirrored (MY), so that the pins of both face one channel, and memory 8 stands
 alone with its pins toward the east strip. Pairs stand back to back, since
-their backs carry no pins. A pair with its channel is 29.68 um wide, so the
-four pairs and the single memory take 127.08 um and leave a strip of 74.2 um
-along the east edge. The pin channel is 12.96 um, wider than the 7 um of the
-first plan, because the channels hold the column logic and the memory input
-registers with their hold buffers, and the first global route overflowed
-there.
+their backs carry no pins. A pair with its channel is 40.48 um wide, so the
+four pairs and the single memory take 170.28 um and leave a strip of 31.0 um
+along the east edge. The pin channel is 23.76 um. It holds each memory's
+input and capture registers against the pins, and it carries their wires to
+the bands, which the channels of the first plan (7 um, then 12.96 um) could
+not (run record ``engine_spread_floorplan``).
+
+The registers of each memory (64 capture, 64 write data, two addresses and
+two enables) are put against the pins that they drive or take before global
+placement, up to three a row, and held there through it. A soft blockage
+over each memory row's span keeps the rest of the logic in the bands and the
+east strip, since logic between the memories of a row would talk across
+them at one height, on tracks that they block.
 
 Every memory has a keep-out of 0.54 um on each side. It keeps cells off its
 pins and off the M4 supply pins at its south and north edges, and it is both

@@ -34,7 +34,7 @@ puts "scan flops: [replace_scan_flops $block scan_en]"
 # face one channel. Memory 8 stands alone with its pins toward the east strip.
 set macro_width 8.36
 set macro_height 33.6
-set channel 12.96
+set channel 23.76
 set pair_pitch [expr {2 * $macro_width + $channel}]
 set south_y 0.576
 set north_y [expr {$height - 0.576 - $macro_height}]
@@ -81,6 +81,18 @@ foreach inst [$block getInsts] {
       [expr {max([$box xMin] - $halo, 0)}] [expr {max([$box yMin] - $halo, 0)}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
   }
+}
+
+# ROW SPANS
+# Logic placed between the memories of a row talks across them at one
+# height, on tracks that the memories block. A soft blockage over each row's
+# span keeps the global placer to the bands, and leaves the memory registers,
+# which are held by the pins, and later repair buffers free to stand there.
+set row_end [expr {round((4 * $pair_pitch + $macro_width) * 1000) + $halo}]
+foreach row {south middle north} {
+  set y [expr {round([dict get $row_y $row] * 1000)}]
+  set blockage [odb::dbBlockage_create $block 0 [expr {max($y - $halo, 0)}] $row_end [expr {$y + round($macro_height * 1000) + $halo}]]
+  $blockage setSoft
 }
 
 # ROWS AND TAPS

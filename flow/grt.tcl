@@ -10,12 +10,15 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
-# About 60% of the engine's overflow lies in gcells at the memories' pin
-# edges, which the global router counts as blocked while the detailed router
-# reaches the pins. The stage therefore stops after ten rounds of overflow
-# removal and goes on with what is left, which its congestion report lists.
+# The engine's bands are close to full in east-west tracks, and ten rounds
+# of overflow removal leave a few thousand gcells over, mostly where the
+# bands spill across the memory rows. The stage goes on with what is left,
+# which its congestion report lists, and the detailed router settles it.
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+# M2 and M3 keep more in reserve for pin access, M4 and up carry no pins.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.1
 pin_access
 global_route -congestion_report_file $::env(OUT_DIR)/grt_congestion.rpt \
   -congestion_iterations 10 -allow_congestion -verbose
@@ -24,8 +27,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED ESTIMATES
-repair_design
-repair_timing -setup -setup_margin 5
+# Routed wires came out longer than these estimates on the top (327 slew
+# misses and 23 ps of setup lost at extraction), so repair keeps margins.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10 -setup_margin 0
 global_route -start_incremental
 detailed_placement

@@ -14,7 +14,10 @@ source $platform/setRC.tcl
 # (scan enable, resets) are left out, since repair turns them into buffer
 # trees before the real route.
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+# M2 and M3 keep more in reserve for pin access, M4 and up carry no pins.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.1
 global_route -allow_congestion -verbose -congestion_iterations 10 -skip_large_fanout_nets 1000 \
   -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt
 
