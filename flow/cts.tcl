@@ -33,11 +33,20 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Clock wires are estimated on M5, where the tree's trunks run.
+# Clock wires are estimated on M5, where the tree's trunks run. The top's
+# leaves are smaller, since its lockup latches and port registers stand
+# apart and a 20-sink leaf left 109 clock pins over the slew limit.
+if {$::env(TOP) eq "ldpc_decoder"} {
+  set cluster_size 10
+  set cluster_diameter 25
+} else {
+  set cluster_size 20
+  set cluster_diameter 40
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
   -dont_use_dummy_load \

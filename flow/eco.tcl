@@ -28,28 +28,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # PORT BUFFERS
-# Every switching port meets a buffer before any logic.
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk}} {
-    continue
-  }
-  set net [$bterm getNet]
-  set plain 1
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set plain 0
-    }
-  }
-  if {!$plain} {
-    set box [$bterm getBBox]
-    regsub -all {[^A-Za-z0-9]} $name _ plain_name
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-      -buffer_name port_buffer_$plain_name -net_name port_net_$plain_name
-    puts "port buffer for $name"
-  }
-}
+puts "port buffers: [buffer_input_ports]"
 
 # REPAIR ON EXTRACTED PARASITICS
 repair_design

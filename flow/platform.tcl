@@ -65,3 +65,33 @@ proc read_flow_constraints {} {
     set_false_path -through $lockups
   }
 }
+
+# Input ports that meet logic other than a buffer or a register get a buffer
+# of their own at the pin.
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set plain 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![$master isSequential] && ![$master isBlock]} {
+        set plain 0
+      }
+    }
+    if {!$plain} {
+      set box [$bterm getBBox]
+      regsub -all {[^A-Za-z0-9]} $name _ plain_name
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name port_buffer_$plain_name -net_name port_net_$plain_name
+      incr count
+    }
+  }
+  return $count
+}

@@ -17,6 +17,9 @@ foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
+# PORT BUFFERS
+puts "port buffers: [buffer_input_ports]"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
