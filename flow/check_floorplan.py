@@ -289,6 +289,29 @@ report("layers", failures)
 # Each chain is followed from its scan input through the SI pins, lockup
 # latches and, at the top, one engine to its scan output. A top segment may
 # hold 80 flops, the share that the engine's limit leaves.
+def next_stage(net):
+    # The next scan input on a net, also behind repair buffers and inverters.
+    queue = [net]
+    visited = {net.getName()}
+    while queue:
+        current = queue.pop(0)
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if (pin == "SI" and master.startswith("SDFH")) or (pin == "D" and master.startswith("DLL")) \
+                    or (pin.startswith("scan_in[") and inst.getMaster().isBlock()):
+                return inst, pin
+        for iterm in current.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if iterm.isInputSignal() and master.startswith(("BUF", "INV")):
+                output = iterm.getInst().findITerm("Y").getNet()
+                if output is not None and output.getName() not in visited:
+                    visited.add(output.getName())
+                    queue.append(output)
+    return None
+
+
 failures = []
 flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
 limit = {"engine": 1320, "top": 80}[options.level]
@@ -300,14 +323,7 @@ for k in range(CHAIN_COUNT[options.level]):
     engines = 0
     last = None
     while net is not None:
-        step = None
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
-            master = inst.getMaster().getName()
-            if (pin == "SI" and master.startswith("SDFH")) or (pin == "D" and master.startswith("DLL")) \
-                    or (pin.startswith("scan_in[") and inst.getMaster().isBlock()):
-                step = (inst, pin)
+        step = next_stage(net)
         if step is None:
             break
         inst, pin = step
@@ -334,7 +350,7 @@ for k in range(CHAIN_COUNT[options.level]):
         end = pending_nets.pop()
         ends.add(end.getName())
         for iterm in end.getITerms():
-            if iterm.getInst().getMaster().getName().startswith("BUF") and iterm.isInputSignal():
+            if iterm.getInst().getMaster().getName().startswith(("BUF", "INV")) and iterm.isInputSignal():
                 buffered = iterm.getInst().findITerm("Y").getNet()
                 if buffered is not None and buffered.getName() not in ends:
                     pending_nets.append(buffered)
