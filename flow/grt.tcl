@@ -19,6 +19,18 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.1
+# Under overflow the global router drops the tree's double-spacing rules one
+# clock net at a time, with ten more rounds after each, which took the
+# engine's route from eight minutes to nearly an hour. The engine's rules
+# are dropped ahead.
+if {$::env(TOP) eq "ldpc_engine"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      puts "non-default rule dropped: [$net getName]"
+      $net setNonDefaultRule NULL
+    }
+  }
+}
 pin_access
 global_route -congestion_report_file $::env(OUT_DIR)/grt_congestion.rpt \
   -congestion_iterations 10 -allow_congestion -verbose

@@ -249,15 +249,48 @@ proc stitch_chains {block chain_count} {
 # Top chain k leads into chain k mod 7 of engine k / 7. Its top segment is a
 # stripe of the top flops in that engine's quadrant, and a lockup latch on
 # clk stands at the entry into the engine. The top's ring flops lead chain 0.
+# Each chain ends on a top flop near its scan output: the engine's last flop
+# could not reach the west edge within the port budget of 400 ps.
 proc stitch_top_chains {block engines chains_per_engine} {
   set die [$block getDieArea]
   set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
   set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
   set quadrants {}
   set ring {}
+  set core {}
   foreach inst [scan_flops $block] {
     if {[clock_root $inst] eq "ring_clk"} {
       lappend ring $inst
+    } elseif {![string match *stage1_reg [$inst getName]] && ![string match *stage_one_reg [$inst getName]]} {
+      lappend core $inst
+    }
+  }
+
+  # Tail flops, nearest first for each scan output.
+  set tails {}
+  set taken {}
+  set chain_count [expr {[llength $engines] * $chains_per_engine}]
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set box [[lindex [[$block findBTerm "scan_out\[$k\]"] getBPins] 0] getBBox]
+    set best ""
+    set best_distance 0
+    foreach inst $core {
+      if {[dict exists $taken [$inst getName]]} {
+        continue
+      }
+      lassign [center $inst] x y
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    lappend tails $best
+    dict set taken [$best getName] 1
+  }
+
+  foreach inst [scan_flops $block] {
+    if {[clock_root $inst] eq "ring_clk" || [dict exists $taken [$inst getName]]} {
       continue
     }
     lassign [center $inst] x y
@@ -292,7 +325,13 @@ proc stitch_top_chains {block engines chains_per_engine} {
       set entry [$engine_inst findITerm "scan_in\[$j\]"]
       $entry disconnect
       $entry connect $previous
-      lappend summary $length
+
+      set tail [lindex $tails $k]
+      connect_scan_input $tail [[$engine_inst findITerm "scan_out\[$j\]"] getNet]
+      set out [$block findBTerm "scan_out\[$k\]"]
+      $out disconnect
+      $out connect [output_net $block $tail QN]
+      lappend summary [expr {$length + 1}]
       incr k
     }
   }
