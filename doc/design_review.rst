@@ -104,8 +104,12 @@ First review
        port and control logic in the east strip.
      - global route of the first engine floorplan with its congestion map
      - open: overflow of 189,458 at 79% (``engine_first_place``); on the
-       201.312 x 183.6 um outline, 52,690 after twenty rounds, about 60% of
-       it in gcells at the memories' pin edges (``engine_global_route``)
+       201.312 x 183.6 um outline, 52,690 after twenty rounds
+       (``engine_global_route``); with the memory registers held at their
+       pins, the row spans blocked and the pairs spread over the width,
+       7,909 after ten rounds, mostly east-west demand in the bands
+       (``engine_spread_floorplan``, ``engine_spread_route``); no detailed
+       route yet
    * - B2
      - Memory input hold of 50 ps on about 2,200 pins needs about 10,000 hold
        buffers per engine with aligned clocks.

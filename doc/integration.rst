@@ -60,7 +60,8 @@ Test
 ``scan_in[27:0]`` and ``scan_out[27:0]`` carry 28 chains. Chain ``k`` runs
 through a segment of top flops and then through engine chain ``k mod 7`` of
 ``u_engine_sw`` (chains 0 to 6), ``u_engine_nw`` (7 to 13), ``u_engine_se``
-(14 to 20) or ``u_engine_ne`` (21 to 27). The chains are stitched by the
+(14 to 20) or ``u_engine_ne`` (21 to 27), and ends on a top flop near its
+scan output. The chains are stitched by the
 flow after placement, and their lengths are still over the specification's
 1,400 flops (see the pending list). BIST is started and read through the
 ring, as the interface describes.

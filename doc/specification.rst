@@ -675,7 +675,10 @@ Scan
 Scan has 28 chains at the top, seven through each engine. Chain ``k`` starts
 with a segment of top flops near its engine and then runs through engine
 chain ``k mod 7``: ``u_engine_sw`` takes chains 0 to 6, ``u_engine_nw`` 7 to
-13, ``u_engine_se`` 14 to 20 and ``u_engine_ne`` 21 to 27. No chain holds
+13, ``u_engine_se`` 14 to 20 and ``u_engine_ne`` 21 to 27. It ends on one
+more top flop near its scan output, since the engine's last flop cannot
+reach the west edge within the 400 ps budget of the functional modes. No
+chain holds
 more than 1,400 flops. A chain changes clock domain only through a lockup
 latch, and never ends on a synchronizer's first stage. Scan ports are in the
 RTL. In the RTL the engine's ``scan_out`` is tied low and the flow stitches

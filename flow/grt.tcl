@@ -43,7 +43,10 @@ report_worst_slack -min -digits 1
 # misses and 23 ps of setup lost at extraction), so repair keeps margins.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10 -setup_margin 0
+# Hold is repaired at the clock tree. Hold repair here, on 2,607 endpoints
+# at -189.7 ps (FF, global-route estimates), made no step in 16 minutes
+# with setup kept and in 40 with setup allowed to fall, so it is left out
+# until the cause is found.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/grt_congestion_repair.rpt

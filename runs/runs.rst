@@ -126,3 +126,30 @@ total. A dash is a figure that the run did not measure.
      - 52,690
      - -
      - 36,961 core, 50.9% used
+   * - ``engine_spread_floorplan``
+     - engine
+     - global route of trial placements, then placement repair
+     - +12.6 (``func``), +12.9 (``bist``)
+     - 0
+     - -8.1
+     - 10,134 (trial F)
+     - -
+     - 36,961 core, 50.6% used
+   * - ``engine_spread_route``
+     - engine
+     - global route, repair
+     - -109.7 (global-route estimates, after repair)
+     - -16,106
+     - -189.7 (FF, before repair)
+     - 7,909
+     - -
+     - 36,961 core, 51.5% used after the tree
+   * - ``top_route_engine_views``
+     - top
+     - detailed route, extraction on a copy
+     - -2.4 (extracted, SS)
+     - -2.4
+     - +21.8 (SS)
+     - 0
+     - 0
+     - 174,220 die
