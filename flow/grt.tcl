@@ -52,7 +52,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/grt_congestion_repair.rpt
 
 # ANTENNAS
-repair_antennas -iterations 3
+# The kit has no antenna diode (GRT-0246), and repair_antennas without one
+# left the engine with no global routes to estimate from (EST-0005), so
+# antennas are checked after detailed routing only.
 check_placement -verbose
 
 estimate_parasitics -global_routing

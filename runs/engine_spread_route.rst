@@ -70,8 +70,17 @@ iteration 0 for 16 minutes with setup kept, and for 40 minutes with
 ``-allow_setup_violations`` and a 10% buffer limit. Hold after the tree
 read +42.6 ps with placement parasitics, so the -189.7 ps comes from the
 global-route estimates of the clock or of the short scan paths, which were
-not read. The stage now leaves hold repair out (``flow/grt.tcl``), and
-the third run went on to detailed routing without it.
+not read. The stage now leaves hold repair out (``flow/grt.tcl``).
+
+The third run, without hold repair, repeated the route and the repair to
+the same figures and then stopped in ``repair_antennas``. The kit has no
+antenna diode (GRT-0246), and after the call the global routes were gone::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The stage no longer calls it, and antennas are checked after detailed
+routing. The stage has not been run again in this session.
 
 Open
 ====
