@@ -6,7 +6,7 @@ Engine global route on the spread floorplan
 ``engine_spread_floorplan`` through placement repair, the clock tree and
 global route. The global-route stage was run three times, and its hold
 repair did not finish in either of the first two. No detailed route of
-the engine had ended when this record was written.
+the engine has been run.
 
 Clock tree
 ==========
@@ -80,7 +80,12 @@ antenna diode (GRT-0246), and after the call the global routes were gone::
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
 The stage no longer calls it, and antennas are checked after detailed
-routing. The stage has not been run again in this session.
+routing. Its fourth run ended in 2,307 s and wrote the global-route
+database, with the same overflow (7,909) and repair figures. After the
+incremental route that follows repair, the estimates read -235.4 ps of
+setup (TNS -96,089 ps) and -189.7 ps of hold, so the detailed route will
+start with both missed, and the repair on routed estimates does not hold
+through the rerouting of the repaired nets.
 
 Open
 ====
