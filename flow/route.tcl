@@ -11,11 +11,9 @@ detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt \
   -verbose 1
 
 # ANTENNAS AFTER ROUTING
-# Each repair reroutes the nets that it touched.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-}
+# The kit has no antenna diode (GRT-0246), and repair_antennas without one
+# dropped the global routes at the global-route stage (EST-0005), so the
+# routed nets are checked and reported here, not repaired.
 check_antennas -report_file $::env(OUT_DIR)/route_antennas.rpt
 
 global_connect
