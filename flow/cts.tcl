@@ -101,6 +101,29 @@ foreach memory $memories {
 }
 global_connect
 
+# CLOCK WIRE LENGTH
+# In the engine the global router detours clock nets around the memory
+# rows, since the bands between them are full, and a net's wire delay grows
+# with the square of its length: the 110 um net from the clock port to the
+# register tree's root read 474 ps of slew at global route, and hold -189.7
+# ps at FF (run engine_clock_detour). The engine's clock nets are cut to
+# 40 um with the tree's own buffers, after the memory taps and ahead of
+# timing repair, which then sees the new buffers. The top routes with no
+# overflow, and its engine trunk is balanced by the delay line below.
+if {$::env(TOP) eq "ldpc_engine"} {
+  set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set other_buffers {}
+  foreach cell [get_lib_cells */BUF*] {
+    if {[get_name $cell] ni $clock_buffers} {
+      lappend other_buffers $cell
+    }
+  }
+  set_dont_use $other_buffers
+  repair_clock_nets -max_wire_length 40
+  unset_dont_use $other_buffers
+  set_dont_use $dont_use_cells
+}
+
 # ENGINE CLOCK TRUNK
 # The engines' clk pins are fed ahead of the registers' tree by a trunk of
 # their own up the spine: a buffer at the clock port, one at the middle of
