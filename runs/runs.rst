@@ -153,3 +153,13 @@ total. A dash is a figure that the run did not measure.
      - 0
      - 0
      - 174,220 die
+   * - ``engine_clock_detour``
+     - engine
+     - trial global routes; detailed route of the earlier database stopped
+       in round 10; clock tree with 40 um clock nets, global route
+     - -426.1 (global-route estimates, before repair)
+     - -138,747
+     - -76.0 (FF, global-route estimates)
+     - 8,000
+     - 8,004 (earlier database, round 9)
+     - 36,961 core, 52.2% used after the tree
