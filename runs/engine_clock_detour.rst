@@ -161,6 +161,31 @@ LENGTH of ``flow/cts.tcl``). It costs 3,055 more hold buffers than the
 stage's earlier run (2,869), which the next run should read. The stage
 was then rerun by ``make LEVEL=engine grt``; its figures follow.
 
+Global-route stage on the new tree
+==================================
+
+``make LEVEL=engine grt`` on seven threads reran the clock tree (same
+figures as C1) and the global-route stage (2,387 s). Excerpts of
+``build/engine/grt.log``::
+
+    Total          3349380       1788628           53.40%            13 / 12 / 8000
+    [INFO GRT-0018] Total wirelength: 1232321 um
+    worst slack max -426.1
+    worst slack min -76.0
+        final |  1 |  3190 |  141 |  20 |  152 | +0.1% | -124.085 | -11138.2 | -72575.7 | 2056 | g_post\[2\].u_sram.write_address_q\[2\]_reg
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    worst slack max -293.8
+    worst slack min -75.8
+    tns max -79689.4
+
+Setup repair on the global-route estimates reached -124.1 ps (with its
+20 ps margin) and the incremental route of the repaired nets took it back
+to -293.8 ps, as in ``engine_spread_route`` (-109.7 to -235.4 ps). Hold is
+-75.8 ps at FF, against -189.7 ps on the earlier tree, and was not
+repaired. The congestion map is that of ``engine_spread_route``
+(``runs/pictures/engine_spread_congestion.png``): the overflow moved from
+7,909 to 8,000. No detailed route of this database has been run.
+
 Project metrics on the new clock-tree database
 ==============================================
 

@@ -157,9 +157,9 @@ total. A dash is a figure that the run did not measure.
      - engine
      - trial global routes; detailed route of the earlier database stopped
        in round 10; clock tree with 40 um clock nets, global route
-     - -426.1 (global-route estimates, before repair)
-     - -138,747
-     - -76.0 (FF, global-route estimates)
+     - -293.8 (global-route estimates, after repair and incremental route)
+     - -79,689
+     - -75.8 (FF, global-route estimates)
      - 8,000
      - 8,004 (earlier database, round 9)
      - 36,961 core, 52.2% used after the tree
