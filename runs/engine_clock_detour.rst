@@ -204,3 +204,10 @@ on ``build/engine/cts.odb``, four threads each::
 The static drop is under the engine's 0.6% on the spread floorplan; the
 1.37% of run ``engine_clock_tree`` was on the first floorplan. Its worst
 node lies at a memory clock tap, ``clkbuf_memory_11`` at (50.3, 181.2) um.
+
+The worst setup path on this database (SS, ``fast_msg_read_row[0]_reg`` to
+``g_sorter[0].g_shared.u_sorter.vector[45]_reg``, -293.8 ps) loses 212.4 ps
+on one signal net: ``place14777`` (BUFx12f) drives 45.8 fF, about 250 um
+of wire for three loads, and the slew at ``_105684_/C`` is 638.2 ps. The
+setup that the incremental route takes back is the same detour on signal
+nets, so the engine's congestion, not the repair, sets the figure.
