@@ -184,7 +184,9 @@ to -293.8 ps, as in ``engine_spread_route`` (-109.7 to -235.4 ps). Hold is
 -75.8 ps at FF, against -189.7 ps on the earlier tree, and was not
 repaired. The congestion map is that of ``engine_spread_route``
 (``runs/pictures/engine_spread_congestion.png``): the overflow moved from
-7,909 to 8,000. No detailed route of this database has been run.
+7,909 to 8,000. A detailed route of this database was run for its first
+round only (seven threads, 27 minutes): 78,895 violations, against 77,882
+from the earlier tree; it was then stopped.
 
 Project metrics on the new clock-tree database
 ==============================================
