@@ -2,6 +2,16 @@ LEVEL ?= engine
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 THREADS_engine := 7
 THREADS_top := 8
+
+# DETAILED ROUTE
+# The engine's detailed route gets more threads than its other stages, since
+# it is most of the engine's run. Its rounds are capped: with the bands'
+# global-route overflow it does not converge in 40 rounds (run record
+# engine_clock_detour), so the first pass takes the database after the cap.
+ROUTE_THREADS_engine := 10
+ROUTE_THREADS_top := 8
+ROUTE_ROUNDS_engine := 8
+ROUTE_ROUNDS_top := 40
 SLANG_ARGS ?=
 
 export PLATFORM_DIR SLANG_ARGS
@@ -40,6 +50,8 @@ export BLACKBOXES := $(BLACKBOXES_$(LEVEL))
 export TOP_LAYER := $(TOP_LAYER_$(LEVEL))
 export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
 export THREADS := $(THREADS_$(LEVEL))
+ROUTE_THREADS := $(ROUTE_THREADS_$(LEVEL))
+export ROUTE_ROUNDS := $(ROUTE_ROUNDS_$(LEVEL))
 export BLOCK_LIBS := $(BLOCK_LIBS_$(LEVEL))
 MODES := func shift bist
 SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(TOP)_$(mode).sdc)
@@ -78,7 +90,7 @@ $(B)/cts.stamp: $(B)/resize.odb flow/cts.tcl flow/platform.tcl flow/report_place
 $(B)/grt.stamp: $(B)/cts.odb flow/grt.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/route.stamp: $(B)/grt.odb flow/route.tcl flow/platform.tcl FORCE
-	$(call stamp,$(LEVEL) $(THREADS))
+	$(call stamp,$(LEVEL) $(ROUTE_THREADS) $(ROUTE_ROUNDS))
 $(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/platform.tcl $(SDC_DIR)/$(TOP)_func.sdc FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/final.stamp: $(B)/route.odb flow/final.tcl flow/platform.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
@@ -128,7 +140,7 @@ $(B)/grt.odb: $(B)/grt.stamp
 	$(call TIMED,grt) $(OPENROAD) flow/grt.tcl > $(B)/grt.log 2>&1 || { tail -20 $(B)/grt.log; exit 1; }
 
 $(B)/route.odb: $(B)/route.stamp
-	$(call TIMED,route) $(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -20 $(B)/route.log; exit 1; }
+	$(call TIMED,route) env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -20 $(B)/route.log; exit 1; }
 
 # The ECO stage repairs slew, hold and setup on the extracted routed
 # database and reroutes what it changed. It is not yet part of the chain to

@@ -235,4 +235,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+global_connect
 write_db $::env(OUT_DIR)/cts.odb

@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt \
   -output_maze $::env(OUT_DIR)/route_maze.log \
-  -droute_end_iter 40 \
+  -droute_end_iter $::env(ROUTE_ROUNDS) \
   -verbose 1
 
 # ANTENNAS AFTER ROUTING
