@@ -8,9 +8,9 @@ THREADS_top := 8
 # it is most of the engine's run. Its rounds are capped: with the bands'
 # global-route overflow it does not converge in 40 rounds (run record
 # engine_clock_detour), so the first pass takes the database after the cap.
-ROUTE_THREADS_engine := 10
+ROUTE_THREADS_engine := 14
 ROUTE_THREADS_top := 8
-ROUTE_ROUNDS_engine := 8
+ROUTE_ROUNDS_engine := 4
 ROUTE_ROUNDS_top := 40
 SLANG_ARGS ?=
 
@@ -229,7 +229,9 @@ early: $(B)/$(EARLY_INPUT_$(LEVEL))
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # (the engine first, since the top's levels check reads its verdict), and
-# the project's own checks of what the command does not measure.
+# the project's own checks of what the command does not measure: scan shift,
+# the four-state reset run, utilization and the other layout figures, IR
+# drop in bist, and flat timing.
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=engine final views
@@ -240,6 +242,10 @@ signoff:
 	$(MAKE) LEVEL=engine scan-sim SCAN_DB=build/engine/final.odb || failed="$$failed engine-scan"; \
 	$(MAKE) LEVEL=top scan-sim SCAN_DB=build/top/final.odb ENGINE_DB=build/engine/final.odb || failed="$$failed top-scan"; \
 	$(MAKE) four-state || failed="$$failed four-state"; \
+	$(MAKE) LEVEL=engine metrics METRICS_STAGE=final || failed="$$failed engine-metrics"; \
+	$(MAKE) LEVEL=top metrics METRICS_STAGE=final || failed="$$failed top-metrics"; \
+	$(MAKE) ir-bist METRICS_STAGE=final || failed="$$failed ir-bist"; \
+	$(MAKE) flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION

@@ -8,7 +8,7 @@ METRICS_DIR := build/metrics
 METRICS_THREADS ?= 4
 METRICS_TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(METRICS_DIR)/runtime.txt
 
-.PHONY: metrics flat-timing flat-netlists ir-bist
+.PHONY: metrics flat-timing flat-netlists ir-bist unit-cells
 
 metrics:
 	@mkdir -p $(METRICS_DIR)
@@ -86,3 +86,12 @@ ir-bist:
 	grep -hE '^(MISS|Error)' $(METRICS_DIR)/ir_engine_$(METRICS_STAGE).log $(METRICS_DIR)/ir_top_$(METRICS_STAGE).log; \
 	cat $(METRICS_DIR)/ir_engine_$(METRICS_STAGE).rpt $(METRICS_DIR)/ir_top_$(METRICS_STAGE).rpt; \
 	test $$engine -eq 0 -a $$top -eq 0
+
+# CELLS BY UNIT
+# Generic gates and flops of each unit of the level, from a synthesis that
+# keeps the hierarchy.
+unit-cells:
+	@mkdir -p $(METRICS_DIR)
+	UNIT_REPORT=$(METRICS_DIR)/unit_cells_$(LEVEL).txt \
+	$(call METRICS_TIMED,unit_cells_$(LEVEL)) yosys -q -l $(METRICS_DIR)/unit_cells_$(LEVEL).log -c flow/metrics/unit_cells.tcl > /dev/null
+	sed -n '/design hierarchy/,$$p' $(METRICS_DIR)/unit_cells_$(LEVEL).txt | grep -vE 'ldpc_(sram_128x64|sync|gf_mul_const|clock_gate)'
