@@ -34,6 +34,8 @@ LAYERS_ERRORS = 20
 LAYERS_ATTEMPTS = 150
 LAYERS_RESUME_ITERATIONS = 4
 LAYERS_RESUME_ATTEMPTS = 2000
+BOUNDARY_ERRORS = 20
+BOUNDARY_ATTEMPTS = 3000
 
 # SNAPSHOT PLAN
 # (flipped bits, share of bits flagged weak, fast_limit, min_max_limit).
@@ -358,6 +360,26 @@ def layers_set(code, lanes):
     return cases
 
 
+# A hard read that fails fast mode and converges in min-max on a pause whose
+# resumed reads would be the first of a new iteration. The block issues those
+# reads before the retest and drops them on success, and they must not count
+# as an iteration.
+def boundary_set(code, lanes):
+    slots_per_iteration = 2 * model.ROWS // lanes
+
+    def accept(tag):
+        hard, soft = draw(code, tag, BOUNDARY_ERRORS)
+        result = model.decode(code, hard, lanes=lanes)
+        if result.fail or result.mode != 1 or result.iterations >= model.DEFAULT_MIN_MAX_LIMIT:
+            return None
+        pauses = PauseObserver(code, lanes)
+        observed_decode(pauses, hard, None, model.DEFAULT_FAST_LIMIT, model.DEFAULT_MIN_MAX_LIMIT, lanes)
+        if (pauses.checks // lanes) % slots_per_iteration != 0:
+            return None
+        return Case(hard, soft, result, model.DEFAULT_FAST_LIMIT, model.DEFAULT_MIN_MAX_LIMIT, BOUNDARY_ERRORS)
+    return [search("boundary", 0, accept, BOUNDARY_ATTEMPTS)]
+
+
 # Heavy noise stopped by small limits, so that the decisions of a codeword
 # still being corrected are compared after a known number of iterations.
 def snapshot_set(code, lanes):
@@ -437,6 +459,11 @@ files are generated again when ``LANES`` changes.
        of every column in each layer. The first one pauses on a zero
        syndrome and resumes into a later iteration, because a check read in
        the last slot before the pause changes a decision
+   * - ``boundary``
+     - {boundary}
+     - a hard read that fails fast mode and converges in min-max on a pause
+       at the end of an iteration, so that the reads which would resume it
+       are the first of the next iteration
    * - ``snapshot``
      - {snapshot}
      - heavy noise, hard or soft with most bits weak, stopped by small limits
@@ -480,6 +507,7 @@ def main():
         "targets": targets_set(code, lanes),
         "lanes": lanes_set(code, lanes),
         "layers": layers_set(code, lanes),
+        "boundary": boundary_set(code, lanes),
         "snapshot": snapshot_set(code, lanes),
     }
     for name, cases in sets.items():

@@ -18,15 +18,21 @@ module fakeregfile_128x64 (
   // +stuck_bit=N and +stuck_value=V give the bit and its value.
   // +couple_mem=TEXT, +couple_row=A and +couple_bit=N make a rising write of
   // bit N in row A force bit N of row A + 1 to 1.
+  // +disturb_mem=TEXT, +disturb_row=A and +disturb_bit=N make a write of 0
+  // over 0 in bit N of row A force bit N of row A + 1 to 1.
   string       stuck_text;
   string       couple_text;
+  string       disturb_text;
   string       path;
   int          stuck_bit;
   int          stuck_value;
   int          couple_row;
   int          couple_bit;
+  int          disturb_row;
+  int          disturb_bit;
   logic        stuck_on;
   logic        couple_on;
+  logic        disturb_on;
 
   function automatic logic path_has(input string text);
     logic found;
@@ -42,10 +48,13 @@ module fakeregfile_128x64 (
   initial begin
     stuck_on = 1'b0;
     couple_on = 1'b0;
+    disturb_on = 1'b0;
     stuck_bit = 0;
     stuck_value = 0;
     couple_row = 0;
     couple_bit = 0;
+    disturb_row = 0;
+    disturb_bit = 0;
     path = $sformatf("%m");
     if ($value$plusargs("stuck_mem=%s", stuck_text)) begin
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
@@ -56,6 +65,11 @@ module fakeregfile_128x64 (
       void'($value$plusargs("couple_row=%d", couple_row));
       void'($value$plusargs("couple_bit=%d", couple_bit));
       couple_on = path_has(couple_text);
+    end
+    if ($value$plusargs("disturb_mem=%s", disturb_text)) begin
+      void'($value$plusargs("disturb_row=%d", disturb_row));
+      void'($value$plusargs("disturb_bit=%d", disturb_bit));
+      disturb_on = path_has(disturb_text);
     end
   end
 
@@ -81,6 +95,11 @@ module fakeregfile_128x64 (
       if (couple_on && (int'(waddr_in) == couple_row) && (couple_row < 127)) begin
         if (!mem[waddr_in][couple_bit] && written[couple_bit]) begin
           mem[waddr_in + 7'd1][couple_bit] <= 1'b1;
+        end
+      end
+      if (disturb_on && (int'(waddr_in) == disturb_row) && (disturb_row < 127)) begin
+        if (!mem[waddr_in][disturb_bit] && !written[disturb_bit]) begin
+          mem[waddr_in + 7'd1][disturb_bit] <= 1'b1;
         end
       end
     end

@@ -29,7 +29,8 @@ module ldpc_decoder_tb;
   localparam int SET_LANES    = 5;
   localparam int SET_LAYERS   = 6;
   localparam int SET_SNAPSHOT = 7;
-  localparam int SETS         = 8;
+  localparam int SET_BOUNDARY = 8;
+  localparam int SETS         = 9;
 
   // Outcome of a codeword under given limits
   localparam int PRED_META   = 0;   // data and status of the vector files
@@ -187,6 +188,7 @@ module ldpc_decoder_tb;
       SET_LANES:    return "lanes";
       SET_LAYERS:   return "layers";
       SET_SNAPSHOT: return "snapshot";
+      SET_BOUNDARY: return "boundary";
       default:      return "fail";
     endcase
   endfunction
@@ -1101,8 +1103,9 @@ module ldpc_decoder_tb;
   // its sequence number while the channel goes round all 64 numbers, so
   // the codeword 64 places later waits in its stream. The long one starts
   // under its own limits, and the rest run under the default limits that
-  // are written while it is in flight. The lanes set keeps the other
-  // engines busy in min-max from channel 1 meanwhile.
+  // are written while it is in flight. The lanes set and the codeword that
+  // converges at the end of a min-max iteration keep the other engines busy
+  // from channel 1 meanwhile.
   task automatic test_minmax();
     int long_vector;
     long_vector = set_base[SET_FAIL];
@@ -1118,7 +1121,8 @@ module ldpc_decoder_tb;
       if (index == 66) for (int other = 0; other < set_size[SET_MINMAX]; other++) send(0, set_base[SET_MINMAX] + other);
     end
     for (int index = 0; index < set_size[SET_LANES]; index++) send(1, set_base[SET_LANES] + index);
-    if (set_size[SET_LANES] == 0) check_failed("minmax: the lanes set is empty");
+    for (int index = 0; index < set_size[SET_BOUNDARY]; index++) send(1, set_base[SET_BOUNDARY] + index);
+    if (set_size[SET_LANES] == 0 || set_size[SET_BOUNDARY] == 0) check_failed("minmax: the lanes or boundary set is empty");
     send_picked(1, SET_WORKLOAD, PICK_FAST, 1);
     wait_idle(60000, "minmax");
     $display("minmax: the long codeword took cycles %0d to %0d, %0d codewords returned, %0d waited for their sequence number",
@@ -1579,6 +1583,9 @@ module ldpc_decoder_tb;
     check_bist_result(-1, 0);
   endtask
 
+  // Engines not named by +fault_engine must pass. A disturb fault from an
+  // even row (+disturb_mem) escapes March C-, which writes 0 over 0 only in
+  // its first element and there writes the next row after it.
   task automatic test_bist_fault();
     longint cycles;
     int     bad_engine;
@@ -1622,6 +1629,7 @@ module ldpc_decoder_tb;
     load_set(SET_LANES);
     load_set(SET_LAYERS);
     load_set(SET_SNAPSHOT);
+    load_set(SET_BOUNDARY);
 
     // Power-on reset of both domains
     ring_rst_n = 1'b0;
