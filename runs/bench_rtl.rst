@@ -86,7 +86,7 @@ used as the specification allows, so no test can catch them.
    * - top
      - ``ldpc_ring_master`` line 147: ``flushing`` toggles where it should
        hold, while both ring resets are high and ``reset_returned`` is low
-     - Equivalent. The ring reset passes one register in each of the four
+     - Not observable at the ports, by reasoning; no proof was made. The ring reset passes one register in each of the four
        engine nodes, so a reset of at least 4 ``ring_clk`` cycles is still
        low at the top node's ring input in the first cycle after it ends at
        the node. ``reset_returned`` is set in that cycle, before the branch
@@ -95,34 +95,34 @@ used as the specification allows, so no test can catch them.
    * - top
      - ``ldpc_loader`` line 192 in ``u_engine_se``: bit 1 of the excluded
        pair stuck at 1 in the compare for columns 8 and 9
-     - Equivalent. Columns 8 and 9 are then also read on soft beats that
+     - Not observable at the ports, by reasoning; no proof was made. Columns 8 and 9 are then also read on soft beats that
        start at column 10, where they are not in the beat. No write uses
        that word, and the next beat reads both columns again.
    * - both
      - ``ldpc_fast_update`` line 273: the layer-0 syndrome test stuck true
        for the message write enables
-     - Equivalent. A visit with both syndromes zero then also writes its
+     - Not observable at the ports, by reasoning; no proof was made. A visit with both syndromes zero then also writes its
        half-word, but with the decision it read and a zero message, which is
        what the word holds throughout fast mode.
    * - top
      - ``ldpc_bist`` line 158 in ``u_engine_sw``: ``trail_last`` loses its
        reset
-     - Equivalent. Its only input, ``request_last``, is reset, so two cycles
+     - Not observable at the ports, by reasoning; no proof was made. Its only input, ``request_last``, is reset, so two cycles
        of ``rst_n`` clear it while the compare stage after it is held in
        reset.
    * - engine
      - ``ldpc_mode_control`` line 210: ``fast_count`` loses its reset
-     - Equivalent. The count is cleared when a codeword starts, before it is
+     - Not observable at the ports, by reasoning; no proof was made. The count is cleared when a codeword starts, before it is
        used.
    * - engine
      - ``ldpc_mode_control`` line 84: ``cancel`` stuck at 0
-     - Equivalent. The status takes ``started`` in the cycle of the cancel,
+     - Not observable at the ports, by reasoning; no proof was made. The status takes ``started`` in the cycle of the cancel,
        before it counts the dropped reads, and the one word that then enters
        each lane is the first edge of a check, which never reaches phase B.
    * - engine
      - ``ldpc_engine`` line 605: ``lane_out_valid`` left out of the read
        address select of message memory 1
-     - Equivalent. The address changes only while the read enable is low.
+     - Not observable at the ports, by reasoning; no proof was made. The address changes only while the read enable is low.
    * - engine
      - ``ldpc_bist`` line 117: ``element_writes`` stuck at 1
      - Caught by ``bist_fault``.
