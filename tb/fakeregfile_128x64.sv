@@ -107,12 +107,21 @@ module fakeregfile_128x64 (
 
   // READ PORT
   // A read of the word being written in the same edge is undefined, so the
-  // model returns X and reports it.
+  // model returns X and reports it. The first 16 edges are not reported:
+  // the bench holds reset at least that long, and a gate-level run starts
+  // from any state, whose enables reset has not cleared yet.
+  int unsigned read_edges = 0;
+
   always_ff @(posedge rclk) begin
+    if (read_edges < 16) begin
+      read_edges <= read_edges + 1;
+    end
     if (ren_in) begin
       if (wen_in && (waddr_in == raddr_in)) begin
         rdata_out <= 'x;
-        $error("fakeregfile_128x64 %m: read and write of word %0d in one cycle", raddr_in);
+        if (read_edges >= 16) begin
+          $error("fakeregfile_128x64 %m: read and write of word %0d in one cycle", raddr_in);
+        end
       end else begin
         rdata_out <= mem[raddr_in];
       end

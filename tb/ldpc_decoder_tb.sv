@@ -812,7 +812,12 @@ module ldpc_decoder_tb;
     quiet = ring_in_reset ? (edge_number >= ring_reset_first + 3) : (ring_latency > 0 && edge_number < ring_reset_rise + ring_latency);
     if (quiet && ring_out_valid !== 1'b0) check_failed($sformatf("ring_out_valid is %b while the ring reset goes round", ring_out_valid));
 
-    if (ring_out_valid === 1'b1) begin
+    // The ring output is judged once its reset has acted: before that the
+    // nodes may hold any state, and a gate-level run starts from one.
+    if (ring_in_reset && !quiet) begin
+      ring_header_seen = 1'b0;
+      ring_after_data = 1'b0;
+    end else if (ring_out_valid === 1'b1) begin
       if (ring_after_data) check_failed("ring_out_valid high in the beat after a packet");
       if (!ring_header_seen) begin
         ring_header = ring_out_data;
