@@ -8,6 +8,8 @@ THREADS_top := 8
 # it is most of the engine's run. Its rounds are capped: with the bands'
 # global-route overflow it does not converge in 40 rounds (run record
 # engine_clock_detour), so the first pass takes the database after the cap.
+# The router counts rounds from 0, so a cap of 4 stops after five rounds.
+# The engine's route peaks at about 36 GB on fourteen threads.
 ROUTE_THREADS_engine := 14
 ROUTE_THREADS_top := 8
 ROUTE_ROUNDS_engine := 4

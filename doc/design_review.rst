@@ -73,7 +73,8 @@ First review
      - serious
      - Core-domain copies loaded by a handshake, sampled at codeword start.
      - ``fail`` (LIMITS rewritten during traffic), crossings check
-     - run passed (``bench_rtl``); crossings check not run yet
+     - run passed (``bench_rtl``); sign-off ``crossings`` passed at both
+       levels on the routed databases (``first_full_pass``)
    * - M3
      - A core reset at beat 70 leaves the loader out of step with the
        sequencer.
@@ -108,8 +109,9 @@ First review
        (``engine_global_route``); with the memory registers held at their
        pins, the row spans blocked and the pairs spread over the width,
        7,909 after ten rounds, mostly east-west demand in the bands
-       (``engine_spread_floorplan``, ``engine_spread_route``); no detailed
-       route yet
+       (``engine_spread_floorplan``, ``engine_spread_route``); 7,765 on the
+       routed pass, whose detailed route, capped at five rounds, left 14,042
+       violations (``first_full_pass``)
    * - B2
      - Memory input hold of 50 ps on about 2,200 pins needs about 10,000 hold
        buffers per engine with aligned clocks.
@@ -121,7 +123,10 @@ First review
      - after the tree: each memory clocked by its own buffer from a
        second-level branch, 65 ps ahead of its write-data registers at SS,
        2,783 hold buffers in all, hold +12.9 ps at FF with placement
-       parasitics (``engine_clock_tree``); routed hold not yet measured
+       parasitics (``engine_clock_tree``); routed and extracted, hold at FF
+       is -46.0 ps on 111 endpoints, the worst on scan inputs of the lanes
+       and the loader; memory-pin hold was not read apart
+       (``first_full_pass``)
    * - B3
      - The memories draw 324 mW in ``bist`` and the top drop can reach 3.2%.
      - serious
@@ -129,7 +134,11 @@ First review
        M9 sized from a grid-only analysis.
      - grid-only IR analysis of the top floorplan, ``ir`` in ``func`` and
        ``bist``
-     - grid-only analysis 0.54% in ``bist`` (``top_first_place``); ``ir`` not run
+     - grid-only analysis 0.54% in ``bist`` (``top_first_place``); routed,
+       the engine drops 0.51% in ``func`` and ``bist`` and the top 0.45%,
+       0.96% together (``flow/metrics/ir_bist.tcl``), and the engine's
+       sign-off ``ir`` passes; the top's ``ir`` had no activity
+       (``first_full_pass``)
    * - B4
      - The plan's registers fill six chains of 1,400 and the outline beyond
        52%.
@@ -139,7 +148,9 @@ First review
      - flop count at first synthesis, scan-shift simulation of every chain
      - open: 10,149 engine flops against 9,240; every chain shifts
        correctly, engine chains up to 1,515 and top chains up to 1,727
-       flops (``scan_shift``)
+       flops (``scan_shift``); on the routed databases the engine's chains
+       shift, up to 1,515 flops, and the top's are 1,538 to 1,729 flops
+       (``first_full_pass``)
    * - B5
      - March C- at one operation a cycle takes 8,960 cycles for seven
        backgrounds.
@@ -198,4 +209,6 @@ Second review
      - Two lanes, flop budgets per unit, and ring flops on a core chain
        through a lockup latch inside the engine.
      - flop count at first synthesis, chain lengths from the scan stitch
-     - open: 10,013 engine flops, lanes 1,579 each (``engine_outline``)
+     - open: 10,013 engine flops, lanes 1,579 each (``engine_outline``);
+       10,149 flops, of which 3,906 in the memory wrappers and 3,158 in the
+       lanes (``first_full_pass``)

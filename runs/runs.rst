@@ -163,3 +163,23 @@ total. A dash is a figure that the run did not measure.
      - 8,000
      - 8,004 (earlier database, round 9)
      - 36,961 core, 52.2% used after the tree
+   * - ``first_full_pass``
+     - engine
+     - detailed route capped at five rounds, fill, GDS, views, whole
+       sign-off run
+     - -321.6 (sign-off, SS, ``func``)
+     - -255,900 (sign-off, 2,451 endpoints)
+     - -46.0 (sign-off, FF)
+     - 7,765
+     - 14,042
+     - 36,961 core, 52.7% used
+   * - ``first_full_pass``
+     - top
+     - detailed route, fill, GDS, whole sign-off run (laid out against the
+       engine's clock-tree views)
+     - -7.1 (sign-off, SS)
+     - -7.1
+     - -38.2 (sign-off, SS), -26.1 (FF)
+     - 0
+     - 0
+     - 174,220 die
