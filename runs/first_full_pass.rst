@@ -269,7 +269,7 @@ Flat timing
 ``make flat-timing FLAT_STAGE=final`` reads both levels' final netlists
 and SPEF in sta, the engine linked four times, with propagated clocks,
 one session for each mode and corner (685 s for ``func`` at SS, 471 s at
-FF, about 9 GB each). Every driver was annotated. A first attempt beside the
+FF, about 9 GB each; ``make flat-timing`` fails, since the sessions miss). Every driver was annotated. A first attempt beside the
 sign-off runs was stopped to free memory.
 
 .. list-table::
@@ -292,6 +292,16 @@ sign-off runs was stopped to free memory.
      - -46.0 ps (inside the engine)
      - -15.7 ps, 75 endpoints (``ld_se_data[48]_reg`` into the engine's
        load register)
+   * - ``bist`` SS
+     - -235.3 ps (inside the engine)
+     - -27.9 ps, 3 endpoints (as in ``func``)
+     - -14.5 ps
+     - +41.1 ps
+   * - ``bist`` FF
+     - -
+     - -
+     - -46.0 ps (inside the engine)
+     - -15.7 ps, 75 endpoints (as in ``func``)
 
 The top's tree was balanced against the engine's clock-tree views
 (+13.2 ps of hold into the engines at FF on those views), and the
