@@ -186,7 +186,9 @@ crossings, placement, grid, power, ``ir``, macros, parasitics, corners,
 sdc, constrained and exceptions), and gatesim, rtl, routing, drc, lvs,
 slack, clocks and electrical failed. The verdict is FAIL and not OPEN
 because the pending rows for those checks were written while the run was
-going. The top's run was still in its drc check when this record was written, with the results below. The bench and memory model changes of commit 3f99e06
+going. The top's ended in 6,545 s, most of it in drc, with ``SIGNOFF FAIL``:
+17 checks passed, and gatesim, equiv, rtl, macros, power, ``ir``, drc, lvs,
+slack, clocks, electrical and levels failed. The bench and memory model changes of commit 3f99e06
 were also made while the runs were going; the bench, coverage and gatesim
 items of both runs used the earlier bench. The misses, with their figures,
 stand in ``signoff/pending``:
@@ -213,18 +215,23 @@ stand in ``signoff/pending``:
    * - drc
      - 642 markers in 8 rules on 80 of 399 windows (M4 bends and spacing,
        V3, V4, M5)
-     - not finished when this record was written
+     - 2,041 markers in 7 rules on 359 of 1,794 windows, nearly all at
+       the engines' own violations
    * - gatesim
      - all runs from all ones: the memory model's collision report at
        1 ns, before reset
      - all runs on the synthesized netlist, before reset (see below)
    * - rtl
-     - not judged: its Yosys run (20 GB) was ended by the kernel's
-       out-of-memory killer
+     - not judged: its Yosys run was ended by the kernel's out-of-memory
+       killer at 20 GB, and in two reruns with ``--only rtl`` at 28 and
+       37.7 GB, each beside another large run
      - 28 engine scan inputs and 29 lockup latches, as in equiv
    * - equiv
      - passed
      - 28 engine scan inputs driven by the top's chains
+   * - levels
+     - -
+     - the engine's own run did not pass
    * - power, ir
      - passed (engine IR within 0.6%)
      - no activity: the workload failed on the final netlist
