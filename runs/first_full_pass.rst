@@ -3,8 +3,8 @@ First full pass of both levels
 ====================================
 
 Both levels were rebuilt from synthesis on an empty build folder with the
-flow of commit 6ca6f9e, taken to routing, fill and GDS, and given to the
-sign-off command whole. The engine's detailed route was capped at four
+flow of commit f10c9b9, taken to routing, fill and GDS, and given to the
+sign-off command whole. The engine's detailed route was capped at five
 rounds, since it does not converge (``engine_clock_detour``), so this pass
 is dirty by design: its purpose is a routed database and GDS at each level,
 a whole sign-off run with every miss listed, and flat timing.
@@ -14,7 +14,7 @@ What was run
 
 - ``make LEVEL=engine cts``, ``grt`` and ``route`` on seven threads, the
   detailed route on fourteen (``ROUTE_THREADS_engine``) with
-  ``ROUTE_ROUNDS_engine = 4``.
+  ``ROUTE_ROUNDS_engine = 4``, which stops after the fifth round.
 - ``make LEVEL=engine views VIEW_STAGE=cts``, then ``make LEVEL=top route
   VIEW_STAGE=cts`` on eight threads: the top was placed, given its tree and
   routed against the engine's clock-tree views while the engine routed.
@@ -33,7 +33,7 @@ A first attempt at the engine's detailed route (ten threads, beside the
 top's detailed route and a Yosys run of 10 GB) was ended by the kernel's
 out-of-memory killer in its first round, with the engine's router at 25 GB.
 The engine's route now runs with nothing large beside it; its second round
-peaked at 35 GB on fourteen threads.
+peaked at 36 GB on fourteen threads.
 
 Engine
 ======
