@@ -58,41 +58,49 @@ north edges, where the outermost rails would lose their vias to the straps.
 Memory rows
 -----------
 
-Three rows of nine memories stand from south to north: ``post[0..8]``,
-``msg[0..8]`` and ``post[9..17]``. The memories block M1 to M4 and the engine
-routes only up to M5, so east-west wires cross the engine only between the
-rows. The south row sits on the bottom of the core, the north row on the top,
-and the middle row halfway, which leaves two equal bands.
+Twelve memories stand in a row along the south edge, twelve along the north
+edge, and three in a column at the west edge between the rows:
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-   * - rows (y, um)
-     - 0.576, 75.024, 149.424
-   * - each band
-     - 40.8 um
-   * - east-west tracks per band
-     - about 1,130 on M2 and 850 on M4, about 1,480 after the 25% routing
-       margin
+   * - place
+     - memories, west to east or south to north
+     - y (um)
+   * - south row
+     - ``msg[0..2]``, ``post[0..8]``
+     - 0.576
+   * - west column
+     - ``msg[3..5]``
+     - 37.776, 75.024, 112.224
+   * - north row
+     - ``msg[6..8]``, ``post[9..17]``
+     - 149.424
+
+The memories block M1 to M4 and the engine routes only up to M5, so no
+east-west wire crosses a memory. With the rows at the edges the logic lies
+in one region of about 113 x 192 um, which every east-west wire can cross.
+The first floorplans had a middle row of the nine message memories. It cut
+the logic into two bands of about 40 um, and those bands overflowed on M2
+and M4 at every global route, by 7,765 gcells in the first full pass and by
+5,062 in a trial route of its placement against 22 for the edge rows (run
+record ``engine_floorplan``).
 
 Memory ``k`` of a row sits in pair ``k / 2``. The even memory of a pair is
-mirrored (MY), so that the pins of both face one channel, and memory 8 stands
-alone with its pins toward the east strip. Pairs stand back to back, since
-their backs carry no pins. A pair with its channel is 40.48 um wide, so the
-four pairs and the single memory take 170.28 um and leave a strip of 31.0 um
-along the east edge. The pin channel is 23.76 um. It holds each memory's
-input and capture registers against the pins, and it carries their wires to
-the bands, which the channels of the first plan (7 um, then 12.96 um) could
-not (run record ``engine_spread_floorplan``).
+mirrored (MY), so that the pins of both face one channel. Pairs stand back
+to back, since their backs carry no pins. A pair with its channel is 32.736
+um wide, eleven M5 strap pitches, so no strap ends at a memory's edge where
+it could take no via to the memory's M4 supply pins. Six pairs take 196.4
+um of the 201.3 um row. The pin channel is 16.0 um, and it holds each
+memory's input and capture registers against the pins. The column's
+memories are mirrored, so their pins face the logic.
 
 The registers of each memory (64 capture, 64 write data, two addresses and
 two enables) are put against the pins that they drive or take before global
 placement, up to three a row, and held there through it. A soft blockage
-over each memory row's span keeps the rest of the logic in the bands and the
-east strip, since logic between the memories of a row would talk across
-them at one height, on tracks that they block.
+over each memory row keeps the rest of the logic between the rows. Logic in
+a channel reaches the rest only by M3 and M5, and a trial that left the
+channels open to the placer gave 3% more wire and four times the overflow.
 
 Every memory has a keep-out of 0.54 um on each side. It keeps cells off its
 pins and off the M4 supply pins at its south and north edges, and it is both
@@ -103,10 +111,11 @@ Pins
 
 The engine has 219 signal pins, all on the east edge on M4 at a pitch of
 0.432 um (nine tracks). From south to north they come in five groups with
-1.728 um between groups: load bus (76), clocks and resets (5), ring (36), test
-(16) and return bus (86). The groups take 101.5 um of the 183.6 um edge. The
-core clock pin stands at mid-edge, where the top's clock trunk arrives, so
-the load group lies below the middle and the larger groups above it.
+1.728 um between groups: ring (36), load bus (76), clocks and resets (5),
+return bus (86) and test (16). The groups take 101.5 um of the 183.6 um
+edge, from 39.1 to 140.2 um. The core clock pin stands at mid-edge, where
+the top's clock trunk arrives, and the groups around it stay clear of the
+memory rows at both ends.
 
 Power
 -----
@@ -115,7 +124,7 @@ M1 and M2 rails follow the rows and join M5 straps (0.12 um, 2.976 um pitch)
 through via stacks. Each memory is crossed by two to three strap pairs, which
 meet its M4 supply pins. The straps are the engine's supply pins for the top.
 We put no core straps on M4, because they would block the rails' via stacks
-and take east-west tracks in the bands.
+and take east-west tracks from the logic.
 
 Top
 ===

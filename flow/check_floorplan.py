@@ -156,25 +156,40 @@ for macro in macros:
     if macro.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED", "COVER", "PLACED"):
         failures.append(f"{macro.getName()} is not placed")
 if options.level == "engine":
+    # Twelve memories in each edge row, three in the west column facing east.
+    ROWS = {
+        "south": ["msg0", "msg1", "msg2"] + [f"post{k}" for k in range(9)],
+        "north": ["msg6", "msg7", "msg8"] + [f"post{k}" for k in range(9, 18)],
+    }
+    COLUMN = ["msg3", "msg4", "msg5"]
     row_y = {}
+    column_x = set()
     for macro in macros:
         match = re.search(r"g_(post|msg)\\?\[(\d+)\\?\]", macro.getName())
         if not match:
             failures.append(f"{macro.getName()} is no column memory")
             continue
-        kind, index = match.group(1), int(match.group(2))
-        row = "middle" if kind == "msg" else ("south" if index < 9 else "north")
-        slot = index if kind == "msg" or index < 9 else index - 9
-        expected = "R0" if slot % 2 else "MY"
+        key = match.group(1) + match.group(2)
+        box = macro.getBBox()
+        if key in COLUMN:
+            column_x.add(box.xMin())
+            expected = "MY"
+            row = None
+        else:
+            row = "south" if key in ROWS["south"] else "north"
+            slot = ROWS[row].index(key)
+            expected = "R0" if slot % 2 else "MY"
+            row_y.setdefault(row, set()).add(box.yMin())
         if macro.getOrient() != expected:
             failures.append(f"{macro.getName()} is {macro.getOrient()}, expected {expected}")
-        row_y.setdefault(row, set()).add(macro.getBBox().yMin())
     if len(macros) != 27:
         failures.append(f"{len(macros)} memories, expected 27")
-    if any(len(values) != 1 for values in row_y.values()):
-        failures.append("a memory row is not aligned")
-    if len(row_y) == 3 and not (max(row_y["south"]) < min(row_y["middle"]) < min(row_y["north"])):
-        failures.append("memory rows out of order")
+    if any(len(values) != 1 for values in row_y.values()) or len(column_x) != 1:
+        failures.append("a memory row or the column is not aligned")
+    if len(row_y) == 2 and not (microns(min(row_y["south"])) < 1 and microns(die.yMax() - max(row_y["north"])) < 35):
+        failures.append("memory rows are not at the south and north edges")
+    if column_x and microns(min(column_x)) > 1:
+        failures.append("the memory column is not at the west edge")
 else:
     places = {}
     for macro in macros:
@@ -216,8 +231,8 @@ for term in block.getBTerms():
         continue
     placed[term.getName()] = (edge_of(box, die), box)
 if options.level == "engine":
-    groups = [("load", r"ld_"), ("clocks", r"(clk|rst_n|ring_clk|engine_id)"), ("ring", r"ring_(in|out)_"),
-              ("test", r"(scan_|test_mode)"), ("return", r"rt_")]
+    groups = [("ring", r"ring_(in|out)_"), ("load", r"ld_"), ("clocks", r"(clk|rst_n|ring_clk|engine_id)"),
+              ("return", r"rt_"), ("test", r"(scan_|test_mode)")]
     spans = []
     for label, pattern in groups:
         members = [box for name, (edge, box) in placed.items() if re.match(pattern + r"(\[|$|\w)", name)
@@ -287,8 +302,9 @@ report("layers", failures)
 
 # SCAN CHAINS
 # Each chain is followed from its scan input through the SI pins, lockup
-# latches and, at the top, one engine to its scan output. A top segment may
-# hold 80 flops, the share that the engine's limit leaves.
+# latches and, at the top, one engine to its scan output. An engine chain
+# may hold 1,230 flops, and a top chain's own flops the 170 that the limit
+# of 1,400 then leaves.
 def next_stage(net):
     # The next scan input on a net, also behind repair buffers and inverters.
     queue = [net]
@@ -314,7 +330,7 @@ def next_stage(net):
 
 failures = []
 flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
-limit = {"engine": 1320, "top": 80}[options.level]
+limit = {"engine": 1230, "top": 170}[options.level]
 seen = set()
 for k in range(CHAIN_COUNT[options.level]):
     net = block.findBTerm(f"scan_in[{k}]").getNet()
@@ -368,6 +384,11 @@ for k in range(CHAIN_COUNT[options.level]):
 missing = flops - {name for name, pin in seen}
 if missing:
     failures.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+# Only the engine's read capture registers may stay plain flops.
+plain = sorted(inst.getName() for inst in cells
+               if inst.getMaster().getName().startswith("DFFHQN") and not inst.getName().startswith("capture"))
+if plain:
+    failures.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
 report("chains", failures)
 
 failed = results.count("FAIL")

@@ -81,7 +81,7 @@ if {$::env(TOP) eq "ldpc_engine"} {
             }
           }
         }
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
           lappend registers [list [[$term getBBox] yMin] $inst]
         }
       }

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     dict incr counts taps
   } else {
     dict incr counts cells
-    if {[string match SDFH* $name]} {
+    if {[regexp {^(SDFH|DFFHQN)} $name]} {
       dict incr counts flops
     }
     if {[string match *_SL $name]} {

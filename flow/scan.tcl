@@ -2,13 +2,22 @@
 # ASAP7's SDFH has QN like DFFHQN and holds !(SE ? SI : D), so a swap keeps
 # the function with scan_en low. odb can't swap masters with other pins, so
 # each flop is rebuilt in place under its own name.
-proc replace_scan_flops {block scan_enable} {
+proc replace_scan_flops {block scan_enable {keep {}}} {
   set db [ord::get_db]
   set enable_net [port_net $block $scan_enable]
   set count 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+      continue
+    }
+    set kept 0
+    foreach pattern $keep {
+      if {[string match $pattern [$inst getName]]} {
+        set kept 1
+      }
+    }
+    if {$kept} {
       continue
     }
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -162,22 +171,42 @@ proc lockup_latch {block name clock previous neighbour} {
   return $output
 }
 
-proc split_by_y {flops count} {
+# Stripes from south to north. Stripe k holds the share of the flops that
+# weights gives it, so a chain that also takes ring flops can be shorter.
+proc split_by_y {flops count {weights {}}} {
+  if {![llength $weights]} {
+    set weights [lrepeat $count 1.0]
+  }
   set by_y {}
   foreach inst $flops {
     lappend by_y [list $inst [lindex [center $inst] 1]]
   }
   set by_y [lsort -integer -index 1 $by_y]
   set total [llength $by_y]
+  set weight_sum [tcl::mathop::+ {*}$weights]
   set stripes {}
+  set start 0
+  set cumulative 0.0
   for {set k 0} {$k < $count} {incr k} {
+    set cumulative [expr {$cumulative + [lindex $weights $k]}]
+    set end [expr {round($total * $cumulative / $weight_sum)}]
     set stripe {}
-    foreach entry [lrange $by_y [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]] {
+    foreach entry [lrange $by_y $start [expr {$end - 1}]] {
       lappend stripe [lindex $entry 0]
     }
     lappend stripes $stripe
+    set start $end
   }
   return $stripes
+}
+
+# Stripe weights that even out chains when one chain also carries extra
+# flops.
+proc balanced_weights {count total chain extra} {
+  set share [expr {double($total + $extra) / $count}]
+  set weights [lrepeat $count $share]
+  lset weights $chain [expr {max(0.0, $share - $extra)}]
+  return $weights
 }
 
 # ENGINE CHAIN STITCHING
@@ -214,6 +243,10 @@ proc stitch_chains {block chain_count} {
         set ring_chain [expr {max(1, min($k + 1, $chain_count - 1))}]
       }
     }
+  }
+
+  if {[llength $ring]} {
+    set stripes [split_by_y $core $chain_count [balanced_weights $chain_count [llength $core] $ring_chain [llength $ring]]]
   }
 
   set summary {}
@@ -299,11 +332,63 @@ proc stitch_top_chains {block engines chains_per_engine} {
     dict lappend quadrants u_engine_$level$side $inst
   }
 
+  # QUADRANT BALANCE
+  # Every top segment gets the same share of the top's flops, the ring
+  # flops of chain 0 included, so no chain is longer than the others by
+  # a quadrant's surplus. A full quadrant gives its flops nearest to a
+  # quadrant with room to that quadrant.
+  set assigned 0
+  foreach engine $engines {
+    incr assigned [llength [dict get $quadrants $engine]]
+  }
+  set share [expr {double($assigned + [llength $ring]) / $chain_count}]
+  set capacity {}
+  set centre {}
+  foreach engine $engines {
+    dict set capacity $engine [expr {round($share * $chains_per_engine)}]
+    dict set centre $engine [center [$block findInst $engine]]
+  }
+  set first [lindex $engines 0]
+  dict set capacity $first [expr {[dict get $capacity $first] - [llength $ring]}]
+  foreach from $engines {
+    lassign [dict get $centre $from] from_x from_y
+    foreach to $engines {
+      set surplus [expr {[llength [dict get $quadrants $from]] - [dict get $capacity $from]}]
+      set room [expr {[dict get $capacity $to] - [llength [dict get $quadrants $to]]}]
+      if {$to eq $from || $surplus <= 0 || $room <= 0} {
+        continue
+      }
+      lassign [dict get $centre $to] to_x to_y
+      set by_cost {}
+      foreach inst [dict get $quadrants $from] {
+        lassign [center $inst] x y
+        set cost [expr {abs($x - $to_x) + abs($y - $to_y) - abs($x - $from_x) - abs($y - $from_y)}]
+        lappend by_cost [list $inst $cost]
+      }
+      set by_cost [lsort -integer -index 1 $by_cost]
+      set moved [expr {min($surplus, $room)}]
+      set moving {}
+      foreach entry [lrange $by_cost 0 [expr {$moved - 1}]] {
+        lappend moving [lindex $entry 0]
+      }
+      set staying {}
+      foreach entry [lrange $by_cost $moved end] {
+        lappend staying [lindex $entry 0]
+      }
+      dict set quadrants $from $staying
+      dict set quadrants $to [concat [dict get $quadrants $to] $moving]
+    }
+  }
+
   set summary {}
   set k 0
   foreach engine $engines {
     set engine_inst [$block findInst $engine]
-    set stripes [split_by_y [dict get $quadrants $engine] $chains_per_engine]
+    set weights {}
+    if {$engine eq $first && [llength $ring]} {
+      set weights [balanced_weights $chains_per_engine [llength [dict get $quadrants $engine]] 0 [llength $ring]]
+    }
+    set stripes [split_by_y [dict get $quadrants $engine] $chains_per_engine $weights]
     for {set j 0} {$j < $chains_per_engine} {incr j} {
       set previous [port_net $block "scan_in\[$k\]"]
       set length 0

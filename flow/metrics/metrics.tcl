@@ -14,7 +14,7 @@ foreach input [list $::env(METRICS_DB) {*}$::env(BLOCK_LIBS)] {
 set utilization_limit 52.0
 set slvt_limit 35.0
 set chain_limit 1400
-set top_segment_plan 80 ;# the top flops ahead of each engine chain
+set top_segment_plan 170 ;# the top flops on each chain
 set channel_limit 12.0
 
 set report [open $::env(METRICS_REPORT) w]
