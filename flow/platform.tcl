@@ -66,32 +66,56 @@ proc read_flow_constraints {} {
   }
 }
 
-# Input ports that meet logic other than a buffer or a register get a buffer
-# of their own at the pin.
-proc buffer_input_ports {} {
+# Every signal port but the clocks gets a buffer of its own at the pin,
+# unless one is there already: an input whose loads are all buffers, or an
+# output driven by a buffer.
+proc buffer_ports {} {
   set block [ord::get_db_block]
   set count 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk}} {
+    set direction [$bterm getIoType]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk} || $direction ni {INPUT OUTPUT}} {
       continue
     }
     set net [$bterm getNet]
-    set plain 1
+    if {$net eq "NULL"} {
+      continue
+    }
+    set buffered 1
+    set loads 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![string match BUF* [$master getName]] && ![$master isSequential] && ![$master isBlock]} {
-        set plain 0
+      if {$direction eq "INPUT" || [$iterm isOutputSignal]} {
+        incr loads
+        if {![string match BUF* [$master getName]]} {
+          set buffered 0
+        }
       }
     }
-    if {!$plain} {
-      set box [$bterm getBBox]
-      regsub -all {[^A-Za-z0-9]} $name _ plain_name
+    if {$buffered && $loads} {
+      continue
+    }
+    set box [$bterm getBBox]
+    regsub -all {[^A-Za-z0-9]+} $name _ plain_name
+    set plain_name [string trim $plain_name _]
+    if {$direction eq "INPUT"} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
         -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
         -buffer_name port_buffer_$plain_name -net_name port_net_$plain_name
-      incr count
+    } else {
+      # insert_buffer would move the driver's other loads behind the buffer
+      # too, so the output's buffer is put in by hand.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] port_buffer_$plain_name]
+      set port_net [odb::dbNet_create $block port_net_$plain_name]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
     }
+    incr count
   }
   return $count
 }

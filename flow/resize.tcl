@@ -18,7 +18,7 @@ foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 }
 
 # PORT BUFFERS
-puts "port buffers: [buffer_input_ports]"
+puts "port buffers: [buffer_ports]"
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
