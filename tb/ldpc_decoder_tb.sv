@@ -75,6 +75,16 @@ module ldpc_decoder_tb;
   logic [27:0]  scan_in = '0;
   logic [27:0]  scan_out;
 
+  // Ring inputs reach the pins 1 ns after the ring edge that drives them.
+  // The ring tasks write them from initial blocks, and at the edge itself
+  // the gate-level runs sampled valid and data on different edges.
+  wire          ring_rst_n_pin;
+  wire          ring_in_valid_pin;
+  wire [15:0]   ring_in_data_pin;
+  assign #1 ring_rst_n_pin = ring_rst_n;
+  assign #1 ring_in_valid_pin = ring_in_valid;
+  assign #1 ring_in_data_pin = ring_in_data;
+
   ldpc_decoder dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -98,9 +108,9 @@ module ldpc_decoder_tb;
     .bm_wr_in       (bm_wr_in),
     .bm_wr_out      (bm_wr_out),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
+    .ring_rst_n     (ring_rst_n_pin),
+    .ring_in_valid  (ring_in_valid_pin),
+    .ring_in_data   (ring_in_data_pin),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (scan_en),
@@ -799,10 +809,10 @@ module ldpc_decoder_tb;
   always @(posedge ring_clk) begin
     automatic longint edge_number = ring_cycle + 1;
     automatic bit     quiet;
-    if (ring_rst_n === 1'b0 && !ring_in_reset) begin
+    if (ring_rst_n_pin === 1'b0 && !ring_in_reset) begin
       ring_in_reset = 1'b1;
       ring_reset_first = edge_number;
-    end else if (ring_rst_n === 1'b1 && ring_in_reset) begin
+    end else if (ring_rst_n_pin === 1'b1 && ring_in_reset) begin
       ring_in_reset = 1'b0;
       ring_reset_rise = edge_number;
     end

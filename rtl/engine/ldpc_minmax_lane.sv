@@ -204,11 +204,20 @@ module ldpc_minmax_lane (
   end
 
   // Phase B and the output take each column from the first one of its check.
+  // The check waits for the first reset, since a random start state can
+  // hold both valid bits before the reset has reached the lane.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && sorting_valid && sorted_valid && !sorting_first) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && sorting_valid && sorted_valid && !sorting_first) begin
       assert (sorting_column == next_column(sorted_column));
     end
   end
+`endif
 
   // PHASE A: EDGE RESULTS
   assign best_symbol = sort_a_symbols[3:0];
