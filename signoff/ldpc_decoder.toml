@@ -65,10 +65,10 @@ to = ["u_engine_ne.scan_in", "u_engine_nw.scan_in", "u_engine_se.scan_in", "u_en
 reason = "lockup latches into the engines' scan chain 3, whose first flops are on the ring clock; the path carries data only in shift, where both clocks come from the tester at 100 MHz"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_engine_*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement; the RTL passes the engine chains straight through"
+reason = "scan chains are stitched by the flow after placement; the RTL passes the engine chains straight through, so the engines' scan inputs differ in shift only and are held in the functional comparison"
 
 [[coverage.exclude]]
 module = "ldpc_fast_update"
