@@ -3,7 +3,7 @@ import re
 import sys
 
 CHAIN = re.compile(r"^chain (\d+) flops (\d+) latches (\d+) invert (\d) end \{(.*)\} clocks \{(.*)\}$")
-RETURN = re.compile(r"^return \{(\S+) (\S+)\} (\S+) invert (\d)$")
+RETURN = re.compile(r"^return \{(\S+) (\S+)\} flops (\d+) latches (\d+) invert (\d) end \{(.*)\} clocks \{(.*)\}$")
 
 
 def read_trace(path):
@@ -23,8 +23,14 @@ def read_trace(path):
                 "clocks": clocks.split(),
             }
         elif back:
-            instance, pin, port, invert = back.groups()
-            returns[(instance, pin)] = (port, int(invert))
+            instance, pin, flops, latches, invert, end, clocks = back.groups()
+            returns[(instance, pin)] = {
+                "flops": int(flops),
+                "latches": int(latches),
+                "invert": int(invert),
+                "end": end,
+                "clocks": clocks.split(),
+            }
         elif line:
             raise SystemExit(f"unparsed trace line in {path}: {line}")
     return chains, returns
@@ -45,10 +51,11 @@ def main():
         engine_chains, _ = read_trace(args.engine_trace)
 
     # CHAIN TOTALS
-    # A top chain is its top segment followed by the engine chain it enters,
-    # and must come back out of that engine at the port of the same number.
+    # A top chain is its top segment, the engine chain it enters and the tail
+    # flops after that engine, and must leave at the port of the same number.
     rows = []
     errors = []
+    used = set()
     for k in range(args.chains):
         if k not in chains:
             errors.append(f"chain {k} is missing")
@@ -58,6 +65,7 @@ def main():
             "chain": k,
             "top": chain["flops"],
             "engine": 0,
+            "tail": 0,
             "latches": chain["latches"],
             "invert": chain["invert"],
             "clocks": list(chain["clocks"]),
@@ -75,36 +83,52 @@ def main():
             if inner is None or back is None:
                 errors.append(f"chain {k} enters {instance} chain {index}, which has no trace")
                 continue
-            if back[0] != port:
-                errors.append(f"chain {k} enters {instance} chain {index}, which leaves at {back[0]}")
+            if inner["end"] != f"scan_out[{index}]":
+                errors.append(f"engine chain {index} leaves at {inner['end']}")
                 continue
+            if back["end"] != port:
+                errors.append(f"chain {k} enters {instance} chain {index}, which leaves at {back['end']}")
+                continue
+            # The engine's last flop is too far from the port for its budget,
+            # so at least one top flop must follow it.
+            if back["flops"] < 1:
+                errors.append(f"chain {k} leaves {instance} chain {index} for {port} without a tail flop")
+                continue
+            used.add((instance, index))
             row["engine"] = inner["flops"]
-            row["latches"] += inner["latches"]
-            row["invert"] ^= inner["invert"] ^ back[1]
-            row["clocks"] += inner["clocks"]
+            row["tail"] = back["flops"]
+            row["latches"] += inner["latches"] + back["latches"]
+            row["invert"] ^= inner["invert"] ^ back["invert"]
+            row["clocks"] += inner["clocks"] + back["clocks"]
             row["end"] = f"{instance} {index}"
         elif chain["end"] != port:
             errors.append(f"chain {k} leaves at {chain['end']}")
             continue
-        row["flops"] = row["top"] + row["engine"]
+        row["flops"] = row["top"] + row["engine"] + row["tail"]
         changes = sum(1 for a, b in zip(row["clocks"], row["clocks"][1:]) if a != b)
         row["changes"] = changes
         rows.append(row)
 
+    for instance, pin in sorted(returns):
+        index = int(re.match(r"scan_out\[(\d+)\]", pin).group(1))
+        if (instance, index) not in used:
+            errors.append(f"{instance} chain {index} is entered by no top chain")
+
     # REPORT
-    print(f"{'chain':>5} {'flops':>6} {'top':>5} {'engine':>6} {'latches':>7} {'clock changes':>13}  {'limit'}")
+    print(f"{'chain':>5} {'flops':>6} {'top':>5} {'engine':>6} {'tail':>4} {'latches':>7} {'clock changes':>13}  {'limit'}")
     over = 0
     for row in rows:
         verdict = "ok"
         if row["flops"] > args.limit:
             verdict = "OVER"
             over += 1
-        print(f"{row['chain']:>5} {row['flops']:>6} {row['top']:>5} {row['engine']:>6} "
+        print(f"{row['chain']:>5} {row['flops']:>6} {row['top']:>5} {row['engine']:>6} {row['tail']:>4} "
               f"{row['latches']:>7} {row['changes']:>13}  {verdict}")
         if row["changes"] > row["latches"]:
             errors.append(f"chain {row['chain']} changes clock {row['changes']} times with {row['latches']} lockup latches")
     total = sum(row["flops"] for row in rows)
-    print(f"{len(rows)} chains, {total} flops, longest {max((row['flops'] for row in rows), default=0)}")
+    lengths = [row["flops"] for row in rows]
+    print(f"{len(rows)} chains, {total} flops, shortest {min(lengths, default=0)}, longest {max(lengths, default=0)}")
 
     with open(args.expect, "w") as expect:
         for row in rows:

@@ -114,10 +114,10 @@ proc clock_of {inst} {
 set clock_roots {}
 
 # CHAIN WALK
-# A chain is followed from its scan input port until it leaves through a
-# port or enters an engine. It must not fork, stop or loop.
-proc walk_chain {block start} {
-  set net [[$block findBTerm $start] getNet]
+# A chain is followed from the net at its start until it leaves through a
+# port or enters an engine. It must not fork, stop, loop or pass an element
+# that another chain holds.
+proc walk_chain {start net} {
   if {$net eq "NULL"} {
     error "$start is not connected"
   }
@@ -138,6 +138,10 @@ proc walk_chain {block start} {
     incr inversions $extra
     switch $kind {
       flop {
+        if {[dict exists $::on_chain [$object getName]]} {
+          error "$start passes [$object getName], which is already on a chain"
+        }
+        dict set ::on_chain [$object getName] 1
         incr flops
         incr inversions
         set clock [clock_of $object]
@@ -147,6 +151,10 @@ proc walk_chain {block start} {
         set net [[$object findITerm QN] getNet]
       }
       latch {
+        if {[dict exists $::on_chain [$object getName]]} {
+          error "$start passes [$object getName], which is already on a chain"
+        }
+        dict set ::on_chain [$object getName] 1
         incr latches
         set net [[$object findITerm Q] getNet]
       }
@@ -162,26 +170,27 @@ proc walk_chain {block start} {
     if {$net eq "NULL"} {
       error "$start stops at [$object getName] after $flops flops"
     }
-    if {$flops > 100000} {
-      error "$start does not end"
-    }
   }
   return [list $flops $latches [expr {$inversions % 2}] $end $domains]
 }
+set on_chain {}
 
 # CHAINS
 set report [open $out_dir/chains.txt w]
 set count 0
+set traced 0
 foreach term [$block getBTerms] {
   if {[regexp {^scan_in\[(\d+)\]$} [$term getName] -> k]} {
-    lassign [walk_chain $block [$term getName]] flops latches inversion end domains
+    lassign [walk_chain [$term getName] [$term getNet]] flops latches inversion end domains
     puts $report "chain $k flops $flops latches $latches invert $inversion end {$end} clocks {$domains}"
     incr count
+    incr traced $flops
   }
 }
 
 # ENGINE RETURNS
-# At the top each engine scan output must reach its own scan output port.
+# At the top each engine scan output passes the tail flops of its chain
+# before it reaches a scan output port.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -191,17 +200,22 @@ foreach inst [$block getInsts] {
     if {![string match scan_out* $pin] || ![$iterm isOutputSignal]} {
       continue
     }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "[$inst getName] $pin is not connected"
-    }
-    set sinks [scan_sinks $net]
-    if {[llength $sinks] != 1 || [lindex $sinks 0 0] ne "port"} {
-      error "[$inst getName] $pin does not reach one scan output port"
-    }
-    lassign [lindex $sinks 0] kind port inversion
-    puts $report "return {[$inst getName] $pin} [$port getName] invert [expr {$inversion % 2}]"
+    lassign [walk_chain "[$inst getName] $pin" [$iterm getNet]] flops latches inversion end domains
+    puts $report "return {[$inst getName] $pin} flops $flops latches $latches invert $inversion end {$end} clocks {$domains}"
+    incr traced $flops
   }
 }
 close $report
-puts "traced $count chains of [$block getName]"
+
+# COVERAGE
+# Every scan flop of the block must sit on a traced chain.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$traced != $scan_flops} {
+  error "chains hold $traced flops of the $scan_flops scan flops in [$block getName]"
+}
+puts "traced $count chains of [$block getName], $traced scan flops"
