@@ -52,6 +52,45 @@ clock_tree_synthesis -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# LEAF BUFFERS AT THEIR SINKS
+# The tree builder moves a buffer that would stand on a macro to the nearest
+# free site, which at the top can be the gap between two engines: a leaf of
+# 13 ring-clock registers in the spine was driven from 130 um away, and 82
+# ring-clock pins read 209 ps of slew at TT (run first_full_pass). A leaf
+# buffer more than 20 um from the centre of its registers is put at that
+# centre, and legalized with the rest below.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {![llength $sinks] || [lsearch -not -glob [lmap sink $sinks {[$sink getMaster] isSequential}] 1] >= 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  if {abs($buffer_x - $x) + abs($buffer_y - $y) > 20000} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "leaf buffers moved to their registers: $moved"
+
 # MEMORY CLOCK TAPS
 # Each memory gets a buffer beside its clock pins, fed from the nearest
 # second-level branch of the tree, four levels above the pin registers. The
