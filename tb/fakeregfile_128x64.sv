@@ -34,12 +34,31 @@ module fakeregfile_128x64 (
   logic        couple_on;
   logic        disturb_on;
 
-  function automatic logic path_has(input string text);
+  function automatic logic path_has_part(input string text);
     logic found;
     found = 1'b0;
     for (int start = 0; start + text.len() <= path.len(); start++) begin
       if (path.substr(start, start + text.len() - 1) == text) begin
         found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // TEXT may hold several parts separated by commas, all of which must be
+  // in the path. Netlists name the memory apart from the engine, so an
+  // engine and a memory are given as two parts.
+  function automatic logic path_has(input string text);
+    logic found;
+    int   start;
+    found = 1'b1;
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > start && !path_has_part(text.substr(start, index - 1))) begin
+          found = 1'b0;
+        end
+        start = index + 1;
       end
     end
     return found;
