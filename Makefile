@@ -4,15 +4,13 @@ THREADS_engine := 7
 THREADS_top := 8
 
 # DETAILED ROUTE
-# The engine's detailed route gets more threads than its other stages, since
-# it is most of the engine's run. Its rounds are capped: with the bands'
-# global-route overflow it does not converge in 40 rounds (run record
-# engine_clock_detour), so the first pass takes the database after the cap.
-# The router counts rounds from 0, so a cap of 4 stops after five rounds.
-# The engine's route peaks at about 36 GB on fourteen threads.
+# Detailed routing gets more threads than the other stages, since it is most
+# of each level's run, and the levels are routed one after the other. The
+# engine's route peaked at about 36 GB on fourteen threads with the old
+# floorplan's overflow.
 ROUTE_THREADS_engine := 14
-ROUTE_THREADS_top := 8
-ROUTE_ROUNDS_engine := 4
+ROUTE_THREADS_top := 14
+ROUTE_ROUNDS_engine := 40
 ROUTE_ROUNDS_top := 40
 SLANG_ARGS ?=
 
@@ -145,9 +143,10 @@ $(B)/route.odb: $(B)/route.stamp
 	$(call TIMED,route) env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -20 $(B)/route.log; exit 1; }
 
 # The ECO stage repairs slew, hold and setup on the extracted routed
-# database and reroutes what it changed. It is not yet part of the chain to
-# the final database: its first run left the detailed router with 469,000
-# violations (run record top_route).
+# database and reroutes what it changed, with the routed cells locked. It is
+# not yet part of the chain to the final database: on the engine its
+# detailed route reported 3,981,640 violations in its first round, at 43 GB,
+# and was stopped (run record engine_floorplan_route).
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl > $(B)/eco.log 2>&1 || { tail -20 $(B)/eco.log; exit 1; }
 

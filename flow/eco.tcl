@@ -23,18 +23,37 @@ report_worst_slack -min -digits 1
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 
 # PORT BUFFERS
-puts "port buffers: [buffer_input_ports]"
+puts "port buffers: [buffer_ports]"
 
 # REPAIR ON EXTRACTED PARASITICS
+# Hold keeps 5 ps more than sign-off needs, since flat timing reads hold
+# inside a block a few ps worse than the block alone.
 repair_design
-repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -hold -hold_margin 10 -setup_margin 0
 repair_timing -setup -setup_margin 0
+
+# LEGALIZATION
+# Only new and resized cells may move. Left free, the legalizer moved
+# routed cells as well, and the reroute of their nets left the detailed
+# router with 469,000 violations (run record top_route).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # REROUTE
@@ -43,7 +62,7 @@ global_connect
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
