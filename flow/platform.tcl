@@ -105,13 +105,17 @@ proc buffer_ports {} {
         -buffer_name port_buffer_$plain_name -net_name port_net_$plain_name
     } else {
       # insert_buffer would move the driver's other loads behind the buffer
-      # too, so the output's buffer is put in by hand.
+      # too, so the output's buffer is put in by hand. The port keeps its
+      # net, which carries the port's name in the netlist, and the driver
+      # and its other loads move to a new net.
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] port_buffer_$plain_name]
-      set port_net [odb::dbNet_create $block port_net_$plain_name]
-      $bterm disconnect
-      $bterm connect $port_net
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      set inner_net [odb::dbNet_create $block port_net_$plain_name]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+      }
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
     }
