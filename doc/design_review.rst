@@ -111,7 +111,9 @@ First review
        7,909 after ten rounds, mostly east-west demand in the bands
        (``engine_spread_floorplan``, ``engine_spread_route``); 7,765 on the
        routed pass, whose detailed route, capped at five rounds, left 14,042
-       violations (``first_full_pass``)
+       violations (``first_full_pass``); with the memories moved to the
+       edges (C1), global route has no overflow and the detailed route
+       reaches zero violations in nine rounds (``engine_floorplan_route``)
    * - B2
      - Memory input hold of 50 ps on about 2,200 pins needs about 10,000 hold
        buffers per engine with aligned clocks.
@@ -150,7 +152,9 @@ First review
        correctly, engine chains up to 1,515 and top chains up to 1,727
        flops (``scan_shift``); on the routed databases the engine's chains
        shift, up to 1,515 flops, and the top's are 1,538 to 1,729 flops
-       (``first_full_pass``)
+       (``first_full_pass``); with the capture registers off the chains
+       (C2), the routed engine's chains hold 1,212 and 1,213 flops and all
+       shift (``engine_floorplan_route``)
    * - B5
      - March C- at one operation a cycle takes 8,960 cycles for seven
        backgrounds.
@@ -211,4 +215,46 @@ Second review
      - flop count at first synthesis, chain lengths from the scan stitch
      - open: 10,013 engine flops, lanes 1,579 each (``engine_outline``);
        10,149 flops, of which 3,906 in the memory wrappers and 3,158 in the
-       lanes (``first_full_pass``)
+       lanes (``first_full_pass``); 8,485 scan flops once the capture
+       registers are plain (C2), engine chains of 1,212 and 1,213 flops
+       (``engine_floorplan_route``)
+
+Floorplan and scan changes
+==========================
+
+Two changes after the first full pass alter the plan, and their cases were
+worked through against it in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - With a middle memory row, no east-west wire crosses the engine
+       between the bands, and 81% of the routed pass's overflow lay over
+       memory rows, where the horizontal capacity is zero.
+     - serious
+     - Twelve memories along each of the south and north edges and three in
+       a west column, so that the logic is one region between the rows.
+     - trial global route of the placed engine, then the engine's global
+       and detailed route
+     - trial overflow 22 against 5,062 on the old placement
+       (``engine_floorplan``); global route of the repaired clock-tree
+       database without overflow (``engine_floorplan_route``)
+   * - C2
+     - 45,046 flops over 28 chains average 1,609, so no stitch keeps every
+       chain within 1,400 while every flop is on a chain.
+     - serious
+     - The engines' 1,664 read capture registers stay plain flops, which
+       the march test reads every word through, and the stitcher balances
+       the chains. Scan capture then cannot set the readers' first stage.
+     - engine chain lengths from the scan stitch and the floorplan check,
+       top chain lengths from the project metrics, scan-shift simulation
+     - engine chains of 1,212 and 1,213 flops, floorplan check passed
+       (``engine_floorplan``)

@@ -76,3 +76,27 @@ database again, and the ECO stays out of the chain until the cause is
 found. The numbers point to the incremental global route of a database
 read from disk giving every net new guides, so that the router took all
 nets for new against their own wires; this was not checked.
+
+Output port nets renamed
+========================
+
+The first sign-off run of this database was stopped after its structure
+check failed: 102 outputs with two drivers and 102 combinational loops.
+The port-buffer procedure of this run had moved each output port to a new
+net behind its buffer, and the netlist then wrote the driver's net, which
+still had the port's name, as the port too. The procedure was corrected
+(an output keeps its net, and the driver moves), and this run's routed
+database was brought to the same connectivity by renaming, without
+touching a wire, before the final stage was run again by hand::
+
+    foreach bterm [$block getBTerms] {
+      ...
+      set inner [[$driver findITerm A] getNet]
+      if {[$inner getName] ne [$bterm getName]} continue
+      $inner rename "[$port_net getName]_swap"
+      $port_net rename [$bterm getName]
+      $inner rename port_net_...
+    }
+
+The script swapped 102 names. A later ``make`` rebuilds the engine from the
+floorplan, since the flow's shared procedures changed.
