@@ -183,3 +183,21 @@ total. A dash is a figure that the run did not measure.
      - 0
      - 0
      - 174,220 die
+   * - ``engine_floorplan``
+     - engine
+     - global placement, trial global route
+     - -85.2 (``func``), -80.8 (``bist``)
+     - -8,901.3, -4,368.6
+     - -6.8
+     - 22 (trial, no repair)
+     - -
+     - 36,743 core, 49.4% used
+   * - ``engine_floorplan_route``
+     - engine
+     - detailed route, fill, GDS, views, whole sign-off run
+     - -63.8 (sign-off, SS, ``func`` and ``bist``)
+     - -4,165 (sign-off, 210 endpoints)
+     - -6.5 (sign-off, SS), -4.4 (FF)
+     - 0
+     - 0 (router), sign-off DRC and LVS pass
+     - 36,743 core, 51.7% used
