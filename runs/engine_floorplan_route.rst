@@ -77,6 +77,125 @@ found. The numbers point to the incremental global route of a database
 read from disk giving every net new guides, so that the router took all
 nets for new against their own wires; this was not checked.
 
+Engine sign-off
+===============
+
+``signoff run signoff/ldpc_engine.toml -j 4 --record`` on the final
+database, under a 26 GB address-space limit so that the rtl check could
+not take the machine from the top's runs beside it (2,810 s)::
+
+    SIGNOFF FAIL ldpc_engine (not signed off): 23 passed; failed: clocks;
+    open: rtl, slack, electrical
+
+The clocks check passed every item and failed only on its pending row,
+which was written for ``first_full_pass`` (152.7 ps of clock slew at TT
+then). Against that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``first_full_pass``
+     - this run
+   * - setup (SS, ``func``)
+     - -321.6 ps, 2,451 endpoints
+     - -63.8 ps, 210 endpoints (``feed_cycle[3]_reg`` to the sorter)
+   * - hold
+     - -46.0 ps at FF, 111 endpoints
+     - -6.5 ps at SS (13 endpoints, memory read data into its capture
+       register), -4.4 ps at FF (20)
+   * - slew over 320 ps at SS
+     - 287 pins, worst 774 ps
+     - 98 pins, worst 381 ps
+   * - clock slew at TT, port-register skew
+     - 152.7 ps, 61.2 ps
+     - pass
+   * - routing, DRC, LVS
+     - 14,042 violations, 642 DRC markers, 496 shorts
+     - pass
+   * - rtl
+     - killed at 20, 28 and 37.7 GB
+     - out of memory under the 26 GB limit
+   * - size, structure, design, placement, equiv, grid, crossings,
+       coverage, macros, bench, power, parasitics, corners, gatesim, ir,
+       exceptions, constrained, sdc, mutants
+     - most passed; gatesim failed from all ones
+     - pass
+
+The project's checks on the same database: utilization 51.7%, SLVT
+16.1%, chains of 1,212 and 1,213 flops, clock skew 198.7 ps across the
+registers (``make LEVEL=engine metrics METRICS_STAGE=final``); all seven
+chains shift (``make LEVEL=engine scan-sim``); IR drop 0.30% in ``func``
+and ``bist`` (``make ir-bist``).
+
+The extracted setup is 71 ps worse than the global-route estimate after
+repair (+7.2 ps), as in ``first_full_pass``. The worst paths are long
+nets from a few control registers (``feed_cycle``, ``fast_update_group``)
+to the sorters and the posterior write data, which the ECO stage's
+repair reached (+0.1 ps) before its reroute failed.
+
+Top
+===
+
+``make LEVEL=top final`` rebuilt the top from its floorplan against the
+routed engine's LEF and timing views (eight threads, fourteen for the
+detailed route). Placement repair ended at +115.0 ps and the clock tree at
++22.4 ps setup and +14.7 ps hold after 3,366 hold buffers; six leaf
+buffers were moved to their registers. Global route had no overflow (363
+mm of wire), and the detailed route reached zero violations in seven
+rounds (8,251, 1,519, 1,002, 55, 13, 12, 0) in 2,666 s at 18.7 GB, with no
+antenna violation. The final stage's own extracted timing read +24.2 ps
+setup and -10.1 ps hold.
+
+.. image:: pictures/top_floorplan_route.png
+   :width: 400
+
+The project's checks on the top: 28 chains of 1,371 flops each (158 or
+157 top flops, the engine chain and one tail flop), clock skew 52.5 ps over
+the top's registers with insertion from 504.1 to 556.6 ps, against a mean
+of 258.3 ps at the engines' clock pins; channels of 10.08 um between the
+engine pairs and 3.69 to 4.32 um at the die edges; SLVT 12.8%; IR drop
+0.45% in ``func`` and 0.46% in ``bist``, 0.75% and 0.76% with the
+engine's own.
+
+Flat timing
+===========
+
+``make flat-timing FLAT_STAGE=final`` read both levels' netlists and
+SPEF in ``sta``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, inside the engines
+     - setup across the boundary
+     - hold, inside
+     - hold across the boundary
+   * - ``func`` and ``bist``, SS
+     - -74.2 ps
+     - +20.7 ps
+     - -6.5 ps
+     - +46.9 ps
+   * - ``func``, FF
+     - -
+     - -
+     - -33.7 ps
+     - -33.7 ps, 311 endpoints (``ld_ne_first_reg`` into the engine's
+       ``ld_first_q_reg``)
+
+Inside the engines the flat setup is 10.4 ps worse than the engine's own
+sign-off. Across the boundary at FF the engines' first registers are
+clocked later than the top's load registers that feed them (at SS, 258.3
+ps to the engines' clock pins plus 261.6 to 460.2 ps inside, against 504.1
+to 556.6 ps at the top's registers), so the short paths into the engines
+miss hold. Sign-off at the top, with the engine's timing view, reads the
+same paths at -20.6 ps. Hold buffers on these paths are an ECO on the
+top; a trial of the ECO stage on a copy of the top's routed database
+inserted 1,137 hold buffers and rerouted 2,389 nets, and was stopped at
+13 GB in the first round of its detailed route (3,933 violations at 10%)
+to keep memory for the runs beside it.
+
 Output port nets renamed
 ========================
 

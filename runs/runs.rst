@@ -201,3 +201,13 @@ total. A dash is a figure that the run did not measure.
      - 0
      - 0 (router), sign-off DRC and LVS pass
      - 36,743 core, 51.7% used
+   * - ``engine_floorplan_route``
+     - top
+     - detailed route, fill, GDS, whole sign-off run (against the routed
+       engine's views)
+     - pass (sign-off); +24.2 at the final stage
+     - 0
+     - -20.6 (sign-off, FF, 335 endpoints), -9.7 (SS)
+     - 0
+     - 0 (router), sign-off LVS passes
+     - 174,220 die
