@@ -192,9 +192,9 @@ pins. The strap sizes come from a grid-only drop analysis of this floorplan.
 Status
 ======
 
-The first versions of the engine RTL synthesized to 80,000 to 92,000 cells
-and about 10,000 flops, against the 26,000 cells and 9,240 flops that these
-sizes assume. Placed in this outline the engine fills 80% of the core, and a
-global route of that placement overflows in both bands and in the pin
-channels (runs record of the first engine placement). Either the RTL comes
-down to its planned size or the outline grows before it is frozen.
+The engine RTL synthesizes to about 75,000 cells and 10,149 flops, about
+2.8 times the cells that the first plan assumed, so the outline was sized
+from the synthesized engine. At RTL freeze the routed engine fills 51.7% of
+its 201.312 x 183.6 um outline, routes without violations on the edge-row
+floorplan, and the die is 451.44 x 385.92 um (run record
+``engine_floorplan_route``).
