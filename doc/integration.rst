@@ -16,10 +16,10 @@ session of its own. The views are written from the functional constraints
 without their port drivers, because ``write_timing_model`` would count the
 driver into every arc. The top's placement reads the slow view.
 
-At this stage the views come from the placed engine, before clock tree
-synthesis and routing. Routed GDS, SPEF and final netlists of both levels are
-not built yet, and the hand-off targets of the Makefile for them do not exist
-yet.
+The views come from the routed engine's final database. ``make LEVEL=engine
+final views`` and ``make LEVEL=top final`` build the routed GDS, DEF,
+netlists (with and without supplies) and SPEF of both levels in
+``build/engine`` and ``build/top``.
 
 Placement of the block
 ======================
@@ -61,7 +61,9 @@ Test
 through a segment of top flops and then through engine chain ``k mod 7`` of
 ``u_engine_sw`` (chains 0 to 6), ``u_engine_nw`` (7 to 13), ``u_engine_se``
 (14 to 20) or ``u_engine_ne`` (21 to 27), and ends on a top flop near its
-scan output. The chains are stitched by the
-flow after placement, and their lengths are still over the specification's
-1,400 flops (see the pending list). BIST is started and read through the
-ring, as the interface describes.
+scan output. The chains are stitched by the flow after placement, and each
+holds 1,371 flops: 157 or 158 top flops, 1,212 or 1,213 engine flops and
+one tail flop. The engines' read capture registers (1,664 in each engine)
+are plain flops, off the chains; the march test reads every word through
+them. BIST is started and read through the ring, as the interface
+describes.
