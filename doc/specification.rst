@@ -678,11 +678,15 @@ chain ``k mod 7``: ``u_engine_sw`` takes chains 0 to 6, ``u_engine_nw`` 7 to
 13, ``u_engine_se`` 14 to 20 and ``u_engine_ne`` 21 to 27. It ends on one
 more top flop near its scan output, since the engine's last flop cannot
 reach the west edge within the 400 ps budget of the functional modes. No
-chain holds
-more than 1,400 flops. A chain changes clock domain only through a lockup
-latch, and never ends on a synchronizer's first stage. Scan ports are in the
-RTL. In the RTL the engine's ``scan_out`` is tied low and the flow stitches
-the chains.
+chain holds more than 1,400 flops. A chain changes clock domain only
+through a lockup latch, and never ends on a synchronizer's first stage.
+Scan ports are in the RTL. In the RTL the engine's ``scan_out`` is tied low
+and the flow stitches the chains.
+
+The memories' read capture registers are plain flops, off the chains. The
+march test reads every word through them, and with them on the chains the
+block's flops would average 1,609 a chain. Scan capture then cannot set the
+first stage of logic behind a memory directly.
 
 Sizes and margins
 =================
@@ -699,9 +703,10 @@ Sizes and margins
    * - top cells
      - about 12,000 placed
      -
-   * - engine flops
-     - at most 9,240
-     - seven chains of 1,400 less 80 top flops each
+   * - engine scan flops
+     - at most 8,610
+     - seven chains of 1,230, which leaves 170 top flops on each of the 28
+       chains of 1,400
    * - BIST
      - about 5,450 cycles
      - 7 backgrounds x 6 elements x (128 + about 2)
