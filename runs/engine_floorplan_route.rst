@@ -158,6 +158,63 @@ engine pairs and 3.69 to 4.32 um at the die edges; SLVT 12.8%; IR drop
 0.45% in ``func`` and 0.46% in ``bist``, 0.75% and 0.76% with the
 engine's own.
 
+Top sign-off
+============
+
+``signoff run signoff/ldpc_decoder.toml -j 4 --record`` was started on the
+rebuilt top at 06:56 and had not finished when this record was written: its
+DRC, which runs window by window, had judged about 314 windows after 85
+minutes (the first pass's top had 1,794), and the session's landing ended
+the run. It has no verdict, and ``runs/signoff.csv`` has no row from it.
+The checks that finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, structure, design, equiv, rtl, placement, crossings,
+       grid, power, parasitics, corners, bench, macros, lvs, constrained,
+       exceptions, sdc, coverage, routing, gatesim, mutants
+   * - open (pending rows)
+     - slack: hold -20.6 ps at FF on 335 endpoints, top registers into the
+       engines' load pins, and -9.7 ps at SS from ``bm_wr_in[98]``; setup
+       passes. electrical: 210 slew pins at SS (worst 468 ps)
+   * - fail (rows added after the start)
+     - clocks: ring-clock slew 135.3 ps at TT on 21 pins. ir: 6.74% on VDD,
+       6.82% on VSS
+   * - not finished
+     - drc, levels, record
+
+Against ``first_full_pass``, equiv, rtl, macros, lvs, power and gatesim
+now pass: the engines' scan inputs are held in the functional comparison,
+the top was laid out with the routed engine's abstract, the engine's GDS is
+clean, and the workload runs on the final netlist since the bench drives
+the ring 1 ns after its edge.
+
+The IR figure is new, since the first pass's top had no activity. Its
+largest currents (8 mA a via, M6 to M7) lie on one row at each engine's
+middle height, y = 98.6 um for the south engines, with an average drop of
+0.57 mV: the analysis puts each engine's current at the centre of each of
+its full-height M5 supply pins. ``flow/metrics/ir_bist.tcl`` cuts those
+pins into 5.4 um segments for this reason and reads 0.46%. The engine's
+abstract should carry its supply pins in segments too, which needs the
+top rebuilt.
+
+The ring-clock leaf that still breaks the slew limit spans the ring
+registers beside ``u_engine_sw``'s ring pins (y = 49 um, where the engine's
+ring group now starts) and the ring master's synchronizers (y = 120 um),
+and is driven through a repair buffer, so the leaf-buffer move did not
+reach it.
+
+A probe of the ECO stage's reroute, on a copy of the top's routed database
+with an incremental global route and no change at all, ran the detailed
+router's first round over the whole top for 20 minutes (146 violations at
+80%, 14.9 GB) before it was stopped. Detailed routing after the ECO's
+repair is therefore as long as a full route here, and the engine's
+3,981,640 violations come from the changes, not from the reroute alone.
+
 Flat timing
 ===========
 
