@@ -161,12 +161,11 @@ engine's own.
 Top sign-off
 ============
 
-``signoff run signoff/ldpc_decoder.toml -j 4 --record`` was started on the
-rebuilt top at 06:56 and had not finished when this record was written: its
-DRC, which runs window by window, had judged about 314 windows after 85
-minutes (the first pass's top had 1,794), and the session's landing ended
-the run. It has no verdict, and ``runs/signoff.csv`` has no row from it.
-The checks that finished:
+``signoff run signoff/ldpc_decoder.toml -j 4 --record`` on the rebuilt top
+(06:56 to 08:50, most of it DRC on 359 of the die's 1,794 windows)::
+
+    SIGNOFF FAIL ldpc_decoder (not signed off): 24 passed; failed: ir, clocks;
+    open: slack, electrical, levels
 
 .. list-table::
    :header-rows: 1
@@ -176,16 +175,15 @@ The checks that finished:
    * - pass
      - lock, size, structure, design, equiv, rtl, placement, crossings,
        grid, power, parasitics, corners, bench, macros, lvs, constrained,
-       exceptions, sdc, coverage, routing, gatesim, mutants
+       exceptions, sdc, coverage, routing, gatesim, mutants, drc, goals
    * - open (pending rows)
      - slack: hold -20.6 ps at FF on 335 endpoints, top registers into the
        engines' load pins, and -9.7 ps at SS from ``bm_wr_in[98]``; setup
-       passes. electrical: 210 slew pins at SS (worst 468 ps)
+       passes. electrical: 210 slew pins at SS (worst 468 ps). levels: the
+       engine's own run fails
    * - fail (rows added after the start)
      - clocks: ring-clock slew 135.3 ps at TT on 21 pins. ir: 6.74% on VDD,
        6.82% on VSS
-   * - not finished
-     - drc, levels, record
 
 Against ``first_full_pass``, equiv, rtl, macros, lvs, power and gatesim
 now pass: the engines' scan inputs are held in the functional comparison,
