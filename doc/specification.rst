@@ -698,8 +698,10 @@ Sizes and margins
      - value
      - derivation
    * - engine cells
-     - about 26,000 placed
-     - ``LANES`` chosen at first synthesis
+     - about 76,000 synthesized, at most 152,000 planned
+     - ``LANES`` = 2 at first synthesis (74,165 cells, run
+       ``first_full_pass``). The planned bound is twice that estimate. The
+       requirements' figure of about 26,000 stays beside it as a deviation.
    * - top cells
      - about 12,000 placed
      -

@@ -87,3 +87,7 @@ max = 1200
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6000
+
+[[goal]]
+figure = "die_area_um2"
+max = 174220
