@@ -241,7 +241,7 @@ module ldpc_engine
   logic [9*8-1:0]   fast_syndrome;
   logic [9*8-1:0]   fast_syndrome_again;
   logic             fast_update_valid;
-  logic             fast_update_group;
+  logic [8:0]       fast_update_group;
   logic [9*4-1:0]   fast_update_delta;
   logic             fast_rotate;
 
@@ -317,9 +317,11 @@ module ldpc_engine
   logic [2:0]         feed_valid;
   logic [4:0]         feed_cycle_1;
   logic [4:0]         feed_cycle_2;
-  logic [4:0]         feed_cycle;
+  logic               feed_first;
   logic [2:0]         feed_layer;
   logic [LANES*5-1:0] feed_column;
+  logic [LANES*18-1:0] feed_post_select;  // one-hot column of each lane
+  logic [LANES*18-1:0] feed_half_select;
 
   always_ff @(posedge clk) begin
     if (!reset_n[0]) begin
@@ -329,11 +331,22 @@ module ldpc_engine
     end
   end
 
+  // The column selects are decoded a cycle early and held in registers of
+  // their own, one for each lane, column and word half, because each one
+  // drives a column's share of the lane input muxes, which lie beside that
+  // column's capture registers.
   always_ff @(posedge clk) begin
     feed_cycle_1 <= min_max_cycle;
     feed_cycle_2 <= feed_cycle_1;
-    feed_cycle <= feed_cycle_2;
+    feed_first <= (feed_cycle_2 == 5'd0);
     feed_layer <= {feed_layer[1:0], min_max_layer};
+    for (int k = 0; k < LANES; k++) begin
+      feed_column[5*k +: 5] <= 5'((int'(feed_cycle_2) + LANE_SPREAD * k) % 18);
+      for (int c = 0; c < 18; c++) begin
+        feed_post_select[18*k + c] <= ((int'(feed_cycle_2) + LANE_SPREAD * k) % 18 == c);
+        feed_half_select[18*k + c] <= ((int'(feed_cycle_2) + LANE_SPREAD * k) % 18 == c);
+      end
+    end
   end
 
   // LANES AND SORTERS
@@ -355,9 +368,12 @@ module ldpc_engine
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      feed_column[5*k +: 5] = 5'((int'(feed_cycle) + LANE_SPREAD * k) % 18);
-      lane_in_post[64*k +: 64] = capture[64 * int'(feed_column[5*k +: 5]) +: 64];
-      lane_in_half[32*k +: 32] = capture[18*64 + 32 * int'(feed_column[5*k +: 5]) +: 32];
+      lane_in_post[64*k +: 64] = '0;
+      lane_in_half[32*k +: 32] = '0;
+      for (int c = 0; c < 18; c++) begin
+        lane_in_post[64*k +: 64] |= {64{feed_post_select[18*k + c]}} & capture[64*c +: 64];
+        lane_in_half[32*k +: 32] |= {32{feed_half_select[18*k + c]}} & capture[18*64 + 32*c +: 32];
+      end
     end
   end
 
@@ -366,7 +382,7 @@ module ldpc_engine
       .clk              (clk),
       .rst_n            (reset_n[4]),
       .in_valid         (lane_in_valid[k]),
-      .in_first         (feed_cycle == 5'd0),
+      .in_first         (feed_first),
       .in_layer         (feed_layer[2]),
       .in_column        (feed_column[5*k +: 5]),
       .in_post          (lane_in_post[64*k +: 64]),

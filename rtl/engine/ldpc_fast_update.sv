@@ -26,7 +26,7 @@ module ldpc_fast_update
   input  logic [9*8-1:0]    syndrome,          // stage 3
   input  logic [9*8-1:0]    syndrome_again,    // stage 6, the same checks
   output logic              syndrome_update_valid,
-  output logic              syndrome_update_group,
+  output logic [8:0]        syndrome_update_group,
   output logic [9*4-1:0]    syndrome_update_delta,
   output logic              syndrome_rotate
 );
@@ -130,6 +130,8 @@ module ldpc_fast_update
   logic read_group;
   logic reread_group;
   logic write_group;
+  logic [8:0] write_group_column;  // copies for each column pair's muxes
+  logic [8:0] update_group;        // copies for the syndrome's muxes
 
   assign read_group = step[0];
 
@@ -140,6 +142,14 @@ module ldpc_fast_update
   always_ff @(posedge clk) begin
     reread_group <= step[0];
     write_group <= !step[0];
+  end
+
+  // Each copy is a register of its own, so that synthesis keeps them apart.
+  for (genvar i = 0; i < 9; i++) begin : g_group_copy
+    always_ff @(posedge clk) begin
+      write_group_column[i] <= !step[0];
+      update_group[i] <= !step[0];
+    end
   end
   assign msg_read_row = step[7:1];
 
@@ -245,7 +255,7 @@ module ldpc_fast_update
 
   assign post_write_row = step6[7:1];
   assign syndrome_update_valid = valid[6];
-  assign syndrome_update_group = write_group;
+  assign syndrome_update_group = update_group;
   assign syndrome_rotate = valid[6] && !write_group;
 
   always_comb begin
@@ -259,7 +269,7 @@ module ldpc_fast_update
       logic        changed;
       syndrome0 = syndrome_again[8*i +: 4];
       syndrome1 = syndrome_again[8*i + 4 +: 4];
-      if (write_group) begin
+      if (write_group_column[i]) begin
         vector = post_read_data[64*(i+9) +: 64];
         target0 = decision6[4*i +: 4] ^ inverse_product(1'b0, i + 9, syndrome0);
         target1 = decision6[4*i +: 4] ^ inverse_product(1'b1, i + 9, syndrome1);
@@ -273,10 +283,10 @@ module ldpc_fast_update
       changed = valid[6] && ((syndrome0 != 4'd0) || (syndrome1 != 4'd0));
       post_write_data[64*i +: 64] = normalized;
       post_write_data[64*(i+9) +: 64] = normalized;
-      post_write_enable[i] = changed && !write_group;
-      post_write_enable[i+9] = changed && write_group;
-      msg_write_half[i] = changed && !write_group;
-      msg_write_half[i+9] = changed && write_group;
+      post_write_enable[i] = changed && !write_group_column[i];
+      post_write_enable[i+9] = changed && write_group_column[i];
+      msg_write_half[i] = changed && !write_group_column[i];
+      msg_write_half[i+9] = changed && write_group_column[i];
       msg_write_decision[4*i +: 4] = new_decision6[4*i +: 4];
       msg_write_decision[4*(i+9) +: 4] = new_decision6[4*i +: 4];
       syndrome_update_delta[4*i +: 4] = changed ? (decision6[4*i +: 4] ^ new_decision6[4*i +: 4]) : 4'd0;

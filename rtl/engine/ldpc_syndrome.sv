@@ -14,7 +14,7 @@ module ldpc_syndrome
   output logic [9*8-1:0]       fast_syndrome,      // symbol i: {layer 1, layer 0} in [8i+7:8i]
   output logic [9*8-1:0]       fast_syndrome_again, // at the update, with fast_update_group
   input  logic                 fast_update_valid,
-  input  logic                 fast_update_group,
+  input  logic [8:0]           fast_update_group,  // equal copies, one for each column pair
   input  logic [9*4-1:0]       fast_update_delta,  // old xor new decision, 0 if unchanged
   input  logic                 fast_rotate,
   input  logic [LANES-1:0]     lane_valid,
@@ -151,7 +151,7 @@ module ldpc_syndrome
     for (int c = 0; c < 18; c++) begin
       if (row_valid) begin
         column_delta[4*c +: 4] = row_decision[4*c +: 4];
-      end else if (fast_update_valid && (fast_update_group == (c >= 9))) begin
+      end else if (fast_update_valid && (fast_update_group[c % 9] == (c >= 9))) begin
         column_delta[4*c +: 4] = fast_update_delta[4*(c%9) +: 4];
       end else begin
         column_delta[4*c +: 4] = 4'd0;
@@ -248,7 +248,7 @@ module ldpc_syndrome
   always_comb begin
     for (int i = 0; i < 9; i++) begin
       for (int r = 0; r < 2; r++) begin
-        if (fast_update_group) begin
+        if (fast_update_group[i]) begin
           fast_syndrome_again[8*i + 4*r +: 4] = ring[4*(128*r + recheck_position(r, i + 9)) +: 4];
         end else begin
           fast_syndrome_again[8*i + 4*r +: 4] = ring[4*(128*r + recheck_position(r, i)) +: 4];
