@@ -4,7 +4,7 @@ read_db $::env(OUT_DIR)/place.odb
 foreach lib [corner_libs SS] {
   read_liberty $lib
 }
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 # The make target fails on any tool warning between these two lines, such
 # as a name that matches nothing.

@@ -5,7 +5,7 @@ foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
 set_thread_count $::env(THREADS)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 # FILL
 # Each threshold's cells take fillers of their own implant.

@@ -6,7 +6,7 @@ foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
 set_thread_count $::env(THREADS)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 read_sdc $::env(SDC_DIR)/$::env(TOP)_func.sdc
 
 # PLACEMENT SETTINGS

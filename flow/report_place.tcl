@@ -5,7 +5,7 @@ read_db $::env(OUT_DIR)/$stage.odb
 foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set mode $::env(MODE)
 if {$stage ni {place resize}} {
   set ::clock_tree_built 1

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(OUT_DIR)/place.odb
 read_corners
 set_thread_count $::env(THREADS)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 read_flow_constraints
 set_dont_use $dont_use_cells
 

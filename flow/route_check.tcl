@@ -5,7 +5,7 @@ foreach lib [corner_libs SS] {
   read_liberty $lib
 }
 set_thread_count $::env(THREADS)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 # GLOBAL ROUTE
 # A trial of the placed floorplan. Congestion is reported and kept, and an
