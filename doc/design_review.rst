@@ -258,3 +258,74 @@ worked through against it in the same way.
        top chain lengths from the project metrics, scan-shift simulation
      - engine chains of 1,212 and 1,213 flops, floorplan check passed
        (``engine_floorplan``)
+
+First full pass
+===============
+
+The routed databases, sign-off reports and netlist of the first full pass
+(run ``engine_floorplan_route``) and the reference model were read for
+causes of the misses and for limits that no check reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - L1
+     - Extracted setup at SS read 71 ps worse than the global-route
+       estimate after repair (-63.8 against +7.2 ps), so repair before
+       routing aimed at the wrong target.
+     - serious
+     - Wire RC fitted to sign-off's extraction (``flow/rc.tcl``), which
+       explains 2.5 ps of the gap. The rest came from long high-fanout
+       select nets, now registered at their loads in the RTL, and is kept
+       as a 65 ps setup margin at global route.
+     - fit of the routed engine (``make rc-fit``), engine global route
+       and extraction
+     - open
+   * - L2
+     - Register clock skew of 198.7 ps in the engine and 7,030 hold
+       buffers from the tree. The 1,024 syndrome ring registers behind
+       the two clock gates were clocked about 105 ps before the rest, and
+       4,204 consecutive scan pairs sat on different leaves.
+     - serious
+     - Buffers ahead of each clock gate to within 10 ps of the free
+       registers' mean arrival, and the chains reordered by clock leaf
+       after the tree with their flops, ends and lockup latches kept.
+     - engine clock tree stage, scan-shift simulation
+     - open
+   * - L3
+     - The ECO stage's incremental global route ran without the route
+       stage's layers, layer reserves and pin access, and its detailed
+       route took every net for new (3,981,640 violations).
+     - serious
+     - The ECO sets the same layers, reserves and pin access before its
+       incremental route, and falls back to a full reroute from the guides
+       if the router stops.
+     - engine ECO stage
+     - open: not yet run
+   * - L4
+     - Scan capture loads the plain capture registers from the memories,
+       whose words the patterns do not set, so 3,466 cells fed only by
+       capture registers and tie cells cannot be set from any scan flop or
+       port.
+     - minor
+     - Stays a listed test weakness, no RTL change. The specification gives
+       the count beside the coverage cost of C2.
+     - cone count of the routed engine netlist
+       (``flow/metrics/capture_cone.py``)
+     - 3,466 of 88,566 cells, 3.9 % (``engine_floorplan_route``)
+   * - L5
+     - A heavily corrupted hard read converges to another codeword with the
+       fail flag clear, so wrong data leave as corrected. 91 of 8,900 model
+       codewords did so, up to 4.0 % at 16 symbol errors.
+     - serious
+     - No RTL change. The integration notes require an outer check, such as
+       a CRC over the decoded data, in the controller.
+     - reference model (``model/miscorrection.py``)
+     - measured in the model only

@@ -67,3 +67,60 @@ one tail flop. The engines' read capture registers (1,664 in each engine)
 are plain flops, off the chains; the march test reads every word through
 them. BIST is started and read through the ring, as the interface
 describes.
+
+Known limits
+============
+
+A codeword with many symbol errors can converge to another codeword. The
+block then sends it as corrected, with ``fail`` clear in ``dec_status``. The
+controller must run its own outer check on every codeword, such as a CRC
+over the decoded data, to catch these miscorrections.
+
+We measured the rate on the reference model with hard reads, one flipped bit
+in each of the corrupted symbols, the default limits (three fast-mode and 20
+min-max iterations) and 8,900 random codewords. 91 of them were
+miscorrected. Selected rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol errors
+     - codewords
+     - corrected
+     - fail set
+     - miscorrected
+   * - 2
+     - 1,000
+     - 997
+     - 2
+     - 1 (0.1 %)
+   * - 4
+     - 1,000
+     - 990
+     - 4
+     - 6 (0.6 %)
+   * - 10
+     - 1,000
+     - 917
+     - 66
+     - 17 (1.7 %)
+   * - 16
+     - 300
+     - 172
+     - 116
+     - 12 (4.0 %)
+   * - 24
+     - 300
+     - 33
+     - 262
+     - 5 (1.7 %)
+   * - 28
+     - 200
+     - 8
+     - 192
+     - 0
+
+At 28 errors and more nearly every codeword fails with the flag set. The
+full table comes from ``python3 model/miscorrection.py`` (fixed seed, four
+processes, 809 s). The RTL was not run on these codewords, since the
+testbench holds the RTL to the model bit for bit.

@@ -688,6 +688,19 @@ march test reads every word through them, and with them on the chains the
 block's flops would average 1,609 a chain. Scan capture then cannot set the
 first stage of logic behind a memory directly.
 
+In the engine netlist of run ``engine_floorplan_route``, 3,466 of the 88,566
+cells (3.9 %, memories, filler and tap cells not counted) have a fan-in cone
+whose only sources are capture registers and tie cells, so no scan flop or
+port can set them. Memory read data is counted as an uncontrollable source
+too, but it reaches no cell except through a capture register. Of these cells
+1,959 are buffers and 788 inverters that carry the capture outputs to their
+loads, and 719 are the first gates behind a read word. 3,051 lie behind the
+posterior memories and 415 behind the message memories. They feed the
+posterior write-data registers (the fast-update write-back), the shared
+candidate sorter, the fast-mode minimum finder and the BIST compare. The
+figures come from ``python3 flow/metrics/capture_cone.py
+build/engine/final.v``.
+
 Sizes and margins
 =================
 
