@@ -85,7 +85,7 @@ $(B)/place.stamp: $(B)/pdn.odb $(SDC) $(BLOCK_LIBS) flow/place.tcl flow/report_p
 	$(call stamp,$(LEVEL) $(THREADS) $(SCAN_CHAINS))
 $(B)/resize.stamp: $(B)/place.odb flow/resize.tcl flow/platform.tcl flow/rc.tcl flow/report_place.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
-$(B)/cts.stamp: $(B)/resize.odb flow/cts.tcl flow/scan.tcl flow/platform.tcl flow/rc.tcl flow/report_place.tcl FORCE
+$(B)/cts.stamp: $(B)/resize.odb flow/cts.tcl flow/cts_ring.tcl flow/scan.tcl flow/platform.tcl flow/rc.tcl flow/report_place.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/grt.stamp: $(B)/cts.odb flow/grt.tcl flow/platform.tcl flow/rc.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))

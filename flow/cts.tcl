@@ -1,9 +1,10 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 read_db $::env(OUT_DIR)/resize.odb
 read_corners
 set_thread_count $::env(THREADS)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 read_flow_constraints
 set_dont_use $dont_use_cells
 
@@ -90,6 +91,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "leaf buffers moved to their registers: $moved"
+
+# RING CLOCK LEAVES
+# At the top the tree's long-wire repair joined the ring registers beside
+# u_engine_sw and the ring master's synchronizers 70 um apart on one leaf
+# (135.3 ps of clock slew at TT, run engine_floorplan_route). Every ring
+# leaf wider than 30 um is split into groups of at most 25 um, each with a
+# buffer of its own at the group's centre.
+if {$::env(TOP) eq "ldpc_decoder"} {
+  source $::env(FLOW_DIR)/cts_ring.tcl
+  puts "ring clock leaves split: [split_clock_leaves ring_clk 25 30]"
+}
 
 # MEMORY CLOCK TAPS
 # Each memory gets a buffer beside its clock pins, fed from the nearest
@@ -252,6 +264,97 @@ if {[llength $blocks]} {
     puts "delay line of $stages stages: engine hold at FF into [format %.1f $into] ps, out of [format %.1f $out_of] ps"
   }
   global_connect
+}
+
+# GATED BRANCHES
+# The tree builder feeds the syndrome's clock gates from near the root, so
+# the ring registers behind them were clocked about 120 ps before the rest
+# (run engine_floorplan_route), which cost setup into the ring and hold
+# buffers on the scan paths out of it. Buffers in front of each gate's
+# clock pin bring the mean arrival of its registers to within 10 ps of the
+# free registers' mean.
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend registers [$inst getName]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend registers {*}[gated_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc balance_clock_gates {} {
+  set block [ord::get_db_block]
+  set gated {}
+  set gates [get_cells * -filter "ref_name =~ ICG*"]
+  foreach gate $gates {
+    set net [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
+    dict set gated [get_full_name $gate] [lmap name [gated_registers $net] {get_pins $name/CLK}]
+  }
+  set free {}
+  set gated_names {}
+  dict for {gate pins} $gated {
+    foreach pin $pins {
+      dict set gated_names [get_full_name $pin] 1
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered -clock clk] -filter "name==CLK"] {
+    if {![dict exists $gated_names [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  estimate_parasitics -placement
+  set target [mean_arrival $free]
+  dict for {gate pins} $gated {
+    if {![llength $pins]} {
+      continue
+    }
+    set stages 0
+    set gap [expr {$target - [mean_arrival $pins]}]
+    puts "clock gate $gate: [llength $pins] registers, [format %.1f $gap] ps before the free registers"
+    while {$gap > 10 && $stages < 16} {
+      set clock_pin [get_pins $gate/CLK]
+      set location [[[$block findInst $gate] findITerm CLK] getAvgXY]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
+        -location [list [expr {[lindex $location 1] / 1000.0}] [expr {[lindex $location 2] / 1000.0}]] \
+        -buffer_name clkbuf_gate_${stages}_[regsub -all {[^A-Za-z0-9]+} $gate _] \
+        -net_name clknet_gate_${stages}_[regsub -all {[^A-Za-z0-9]+} $gate _]
+      incr stages
+      estimate_parasitics -placement
+      set gap [expr {$target - [mean_arrival $pins]}]
+      puts "  $stages buffers: [format %.1f $gap] ps"
+    }
+  }
+}
+
+if {[llength [get_cells -quiet * -filter "ref_name =~ ICG*"]]} {
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  balance_clock_gates
+}
+
+# SCAN ORDER BY CLOCK LEAF
+# Chains were stitched by location before the tree, so neighbours in a
+# chain sat on different leaves and took hold buffers on their scan inputs.
+# Each chain keeps its flops, ends and lockup latches.
+if {$::env(TOP) eq "ldpc_engine"} {
+  lassign [reorder_chains_by_leaf $block] before after removed
+  puts "scan pairs on different clock leaves: $before before reordering, $after after, $removed scan buffers removed"
 }
 
 # TIMING AFTER THE TREE

@@ -423,3 +423,304 @@ proc stitch_top_chains {block engines chains_per_engine} {
   sweep_constant_drivers $block
   return $summary
 }
+
+# CHAIN ORDER BY CLOCK LEAF
+# Chains are stitched by location before the tree exists, so neighbours in a
+# chain often sit on different leaves, and each such shift path then needs
+# hold buffers for the tree's skew. After the tree each chain segment between
+# two fixed elements (a port, a lockup latch or an engine pin) is stitched
+# again, leaf by leaf, keeping its flops and its first and last flop.
+
+# The one scan element that a net reaches through buffers and inverters.
+proc scan_successor {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
+        lappend found [list end $term $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master]} {
+        if {$pin eq "SI"} {
+          lappend found [list flop $inst $inversions]
+        }
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list latch $inst $inversions]
+      } elseif {[[$inst getMaster] isBlock]} {
+        if {[string match scan_in* $pin]} {
+          lappend found [list end $iterm $inversions]
+        }
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$inversions + [string match INV* $master]}]]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan net [$net getName] reaches [llength $found] scan elements"
+  }
+  return [lindex $found 0]
+}
+
+# Runs of flops between ports, lockup latches and engine pins.
+proc scan_segments {block} {
+  set starts {}
+  foreach term [$block getBTerms] {
+    if {[string match scan_in* [$term getName]]} {
+      lappend starts [list [$term getName] [$term getNet]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal]} {
+        lappend starts [list "[$inst getName] [[$iterm getMTerm] getName]" [$iterm getNet]]
+      }
+    }
+  }
+
+  set segments {}
+  set seen {}
+  foreach start $starts {
+    lassign $start name net
+    if {$net eq "NULL"} {
+      error "$name is not connected"
+    }
+    set segment {}
+    while {1} {
+      lassign [scan_successor $net] kind object inversions
+      if {$kind eq "flop"} {
+        if {[llength $segment] && $inversions} {
+          error "an inverter stands before the scan input of [$object getName]"
+        }
+        if {[dict exists $seen [$object getName]]} {
+          error "$name passes [$object getName] twice"
+        }
+        dict set seen [$object getName] 1
+        lappend segment $object
+        set net [[$object findITerm QN] getNet]
+        continue
+      }
+      if {[llength $segment]} {
+        lappend segments $segment
+      }
+      set segment {}
+      if {$kind eq "end"} {
+        break
+      }
+      set net [[$object findITerm Q] getNet]
+    }
+  }
+  return $segments
+}
+
+proc leaf_changes {segments} {
+  set changes 0
+  foreach segment $segments {
+    set previous ""
+    foreach inst $segment {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr changes
+      }
+      set previous $leaf
+    }
+  }
+  return $changes
+}
+
+# The leaf buffer, or the clock port when a flop hangs on it directly.
+proc leaf_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [center [$iterm getInst]]
+    }
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+proc nearest_first {flops x y} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+      lassign [center [lindex $flops $i]] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    set inst [lindex $flops $best]
+    lappend order $inst
+    set flops [lreplace $flops $best $best]
+    lassign [center $inst] x y
+  }
+  return $order
+}
+
+proc manhattan {first second} {
+  lassign $first first_x first_y
+  lassign $second second_x second_y
+  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+
+# Greedy nearest-neighbour tours leave a few long jumps at their end, which
+# load the flops before them. Pairs of tour edges are swapped while that
+# shortens the tour, with both ends of the tour held.
+proc shorten_tour {tour} {
+  set count [llength $tour]
+  set location {}
+  foreach leaf $tour {
+    dict set location $leaf [leaf_location $leaf]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count - 3} {incr i} {
+      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+        set a [dict get $location [lindex $tour $i]]
+        set b [dict get $location [lindex $tour [expr {$i + 1}]]]
+        set c [dict get $location [lindex $tour $j]]
+        set d [dict get $location [lindex $tour [expr {$j + 1}]]]
+        if {[manhattan $a $c] + [manhattan $b $d] < [manhattan $a $b] + [manhattan $c $d]} {
+          set tour [concat [lrange $tour 0 $i] [lreverse [lrange $tour [expr {$i + 1}] $j]] [lrange $tour [expr {$j + 1}] end]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $tour
+}
+
+# Leaves in nearest-neighbour order from the head's leaf to the tail's, and
+# the flops of a leaf one after another, nearest first. Flops on one leaf
+# then shift with no skew between them.
+proc leaf_order {segment} {
+  if {[llength $segment] < 3} {
+    return $segment
+  }
+  set head [lindex $segment 0]
+  set tail [lindex $segment end]
+  set head_leaf [[$head findITerm CLK] getNet]
+  set tail_leaf [[$tail findITerm CLK] getNet]
+  set groups [dict create $head_leaf {}]
+  foreach inst [lrange $segment 1 end-1] {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  if {![dict exists $groups $tail_leaf]} {
+    dict set groups $tail_leaf {}
+  }
+
+  set location {}
+  dict for {leaf flops} $groups {
+    dict set location $leaf [leaf_location $leaf]
+  }
+  set tour [list $head_leaf]
+  set remaining [dict keys [dict remove $groups $head_leaf $tail_leaf]]
+  while {[llength $remaining]} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $remaining]} {incr i} {
+      set distance [manhattan [dict get $location [lindex $tour end]] [dict get $location [lindex $remaining $i]]]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lappend tour [lindex $remaining $best]
+    set remaining [lreplace $remaining $best $best]
+  }
+  if {$tail_leaf ne $head_leaf} {
+    lappend tour $tail_leaf
+  }
+  set tour [shorten_tour $tour]
+
+  set order [list $head]
+  foreach leaf $tour {
+    lassign [center [lindex $order end]] x y
+    lappend order {*}[nearest_first [dict get $groups $leaf] $x $y]
+  }
+  lappend order $tail
+  return $order
+}
+
+# Buffers left driving nothing once their scan input has moved.
+proc sweep_scan_buffers {nets} {
+  set removed 0
+  set destroyed {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $destroyed $net] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    dict set destroyed $net 1
+    incr removed
+  }
+  return $removed
+}
+
+proc reorder_chains_by_leaf {block} {
+  set segments [scan_segments $block]
+  set before [leaf_changes $segments]
+
+  set released {}
+  foreach segment $segments {
+    set order [leaf_order $segment]
+    foreach inst [lrange $order 1 end] {
+      set term [$inst findITerm SI]
+      dict set released [$term getNet] 1
+      $term disconnect
+    }
+    set previous [lindex $order 0]
+    foreach inst [lrange $order 1 end] {
+      [$inst findITerm SI] connect [output_net $block $previous QN]
+      set previous $inst
+    }
+  }
+  set removed [sweep_scan_buffers [dict keys $released]]
+
+  set after [leaf_changes [scan_segments $block]]
+  return [list $before $after $removed]
+}
