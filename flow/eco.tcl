@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(OUT_DIR)/route.odb
 read_corners
 set_thread_count $::env(THREADS)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -25,6 +25,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# The incremental route starts from the first route's layers, reserves and
+# pin access. Started without them, its guides differed from the first
+# route's, and the detailed router took every net for new (3,981,640
+# violations on the engine, run engine_floorplan_route).
+global_route_layers
+pin_access
 global_route -start_incremental
 
 # PORT BUFFERS
@@ -79,8 +85,19 @@ dict for {name net} $touched {
 }
 puts "nets rerouted: [dict size $touched]"
 global_route -end_incremental -allow_congestion
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
-detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A net that the router cannot reach (DRT-1231) stops it even where the ECO
+# did not touch it. The fallback then routes every net again from the
+# guides, which takes about as long as the first detailed route.
+if {[catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "ECO reroute stopped: $message"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt
 
 write_db $::env(OUT_DIR)/eco.odb

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(OUT_DIR)/cts.odb
 read_corners
 set_thread_count $::env(THREADS)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -14,11 +14,7 @@ set_dont_use $dont_use_cells
 # of overflow removal leave a few thousand gcells over, mostly where the
 # bands spill across the memory rows. The stage goes on with what is left,
 # which its congestion report lists, and the detailed router settles it.
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
-# M2 and M3 keep more in reserve for pin access, M4 and up carry no pins.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.1
+global_route_layers
 # Under overflow the global router drops the tree's double-spacing rules one
 # clock net at a time, with ten more rounds after each, which took the
 # engine's route from eight minutes to nearly an hour. The engine's rules
@@ -39,14 +35,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED ESTIMATES
-# Routed wires came out longer than these estimates on the top (327 slew
-# misses and 23 ps of setup lost at extraction), so repair keeps margins.
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 20
-# Hold is repaired at the clock tree. Hold repair here, on 2,607 endpoints
-# at -189.7 ps (FF, global-route estimates), made no step in 16 minutes
-# with setup kept and in 40 with setup allowed to fall, so it is left out
-# until the cause is found.
+# Margins from the routed engine of run engine_floorplan_route: with the
+# fitted wire RC its global-route estimate still read setup 68.5 ps better
+# than sign-off's extraction, and 98 pins whose estimate had met the slew
+# limit with 15% to spare came out up to 19% over it. Hold is repaired here
+# at both corners as well, with 10 ps for the 4 to 6 ps that flat timing
+# reads worse inside a block and the 6.5 ps that extraction lost against
+# the clock tree stage.
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 65
+repair_timing -hold -hold_margin 10 -setup_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/grt_congestion_repair.rpt

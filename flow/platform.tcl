@@ -123,3 +123,13 @@ proc buffer_ports {} {
   }
   return $count
 }
+
+# Layers and their reserve for every global route, the ECO's incremental
+# one included, so that its guides match the first route's. M2 and M3 keep
+# more in reserve for pin access, M4 and up carry no pins.
+proc global_route_layers {} {
+  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.1
+}
