@@ -211,3 +211,21 @@ total. A dash is a figure that the run did not measure.
      - 0
      - 0 (router), sign-off LVS passes
      - 174,220 die
+   * - ``engine_closure``
+     - engine
+     - global route (detailed route in progress at this record)
+     - +33.9 (global-route estimate after repair, fitted RC)
+     - 0.0
+     - +10.0 (global-route estimate, both corners)
+     - 0
+     - -
+     - 50.3% used after the clock tree
+   * - ``engine_closure``
+     - top
+     - IR alone, the routed top read with the segmented engine abstract
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sign-off IR 0.68%
