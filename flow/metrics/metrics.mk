@@ -8,7 +8,7 @@ METRICS_DIR := build/metrics
 METRICS_THREADS ?= 4
 METRICS_TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(METRICS_DIR)/runtime.txt
 
-.PHONY: metrics flat-timing flat-netlists ir-bist unit-cells
+.PHONY: metrics flat-timing flat-netlists ir-bist unit-cells pin-order
 
 metrics:
 	@mkdir -p $(METRICS_DIR)
@@ -95,3 +95,19 @@ unit-cells:
 	UNIT_REPORT=$(METRICS_DIR)/unit_cells_$(LEVEL).txt \
 	$(call METRICS_TIMED,unit_cells_$(LEVEL)) yosys -q -l $(METRICS_DIR)/unit_cells_$(LEVEL).log -c flow/metrics/unit_cells.tcl > /dev/null
 	sed -n '/design hierarchy/,$$p' $(METRICS_DIR)/unit_cells_$(LEVEL).txt | grep -vE 'ldpc_(sram_128x64|sync|gf_mul_const|clock_gate)'
+
+# PIN ORDER
+# Listings for chip integration from both levels' final DEF. The script
+# writes a listing only when every PIN entry parses, so a failed run leaves
+# the previous listing in place.
+PIN_ORDER_ENGINE_DEF ?= build/engine/final.def
+PIN_ORDER_TOP_DEF ?= build/top/final.def
+PIN_ORDER_DIR ?= doc/pins
+PIN_ORDER_RUN ?= engine_floorplan_route
+
+pin-order:
+	@mkdir -p $(PIN_ORDER_DIR)
+	python3 flow/metrics/pin_order.py engine $(PIN_ORDER_ENGINE_DEF) $(PIN_ORDER_DIR)/ldpc_engine_pins.rst \
+	  --top-def $(PIN_ORDER_TOP_DEF) --run '$(PIN_ORDER_RUN)'
+	python3 flow/metrics/pin_order.py top $(PIN_ORDER_TOP_DEF) $(PIN_ORDER_DIR)/ldpc_decoder_pins.rst \
+	  --run '$(PIN_ORDER_RUN)'
