@@ -287,7 +287,9 @@ causes of the misses and for limits that no check reports.
        as a 65 ps setup margin at global route.
      - fit of the routed engine (``make rc-fit``), engine global route
        and extraction
-     - open
+     - open: +33.9 ps at global route and +16.8 ps on the final stage's
+       extraction, a gap of 17 ps (``engine_closure``); sign-off's run
+       on it is still to come
    * - L2
      - Register clock skew of 198.7 ps in the engine and 7,030 hold
        buffers from the tree. The 1,024 syndrome ring registers behind
@@ -298,7 +300,9 @@ causes of the misses and for limits that no check reports.
        registers' mean arrival, and the chains reordered by clock leaf
        after the tree with their flops, ends and lockup latches kept.
      - engine clock tree stage, scan-shift simulation
-     - open
+     - open: 4,668 hold buffers, 628 pairs on different leaves, 108.7 ps
+       of skew on placement estimates (``engine_closure``); skew on the
+       extracted engine and the scan-shift run are still to come
    * - L3
      - The ECO stage's incremental global route ran without the route
        stage's layers, layer reserves and pin access, and its detailed

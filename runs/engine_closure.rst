@@ -101,6 +101,30 @@ the 65 ps margin, and the incremental route after legalization took it to
 +33.9 ps. The engine's chains are 1,225 and 1,226 flops, inside the 1,230
 that leave 170 top flops on each of the 28 chains.
 
+Detailed route and extraction
+=============================
+
+``make LEVEL=engine final`` then routed the global-route database with
+fourteen threads (3,156 s, with the earlier stages held by ``make -o``),
+filled it and wrote the GDS. The router's violations by round::
+
+    round      0       1      2      3    4    5    ...  9   10   11   12
+    this run   33,188  8,965  7,760  695  170  105  ...  11  10   10   0
+
+No antenna violation was reported. The final stage's own extraction (the
+rules that sign-off uses, with the technology LEF's via resistances) read
+at SS::
+
+    worst slack max 16.8
+    worst slack min 33.5
+    tns max 0.0
+
+So the gap between the global-route estimate after repair and extraction
+fell from 71 ps to 17 ps, and setup at SS is met on this extraction.
+
+.. image:: pictures/engine_closure.png
+   :width: 480
+
 Top IR with the segmented abstract
 ==================================
 
@@ -128,3 +152,5 @@ Not run or not checked
   route. It has still not run alone.
 - The top has not been rebuilt with the new abstract, ring-clock leaves
   and engine views.
+- The engine's whole sign-off run has not been made on this database, so
+  sign-off's own setup, hold and slew figures are not in this record.

@@ -213,12 +213,12 @@ total. A dash is a figure that the run did not measure.
      - 174,220 die
    * - ``engine_closure``
      - engine
-     - global route (detailed route in progress at this record)
-     - +33.9 (global-route estimate after repair, fitted RC)
+     - detailed route, fill, GDS
+     - +16.8 (final stage's extraction, SS); +33.9 at global route
      - 0.0
-     - +10.0 (global-route estimate, both corners)
+     - +33.5 (final stage's extraction, SS); +10.0 at global route
      - 0
-     - -
+     - 0 (router)
      - 50.3% used after the clock tree
    * - ``engine_closure``
      - top
