@@ -120,7 +120,29 @@ at SS::
     tns max 0.0
 
 So the gap between the global-route estimate after repair and extraction
-fell from 71 ps to 17 ps, and setup at SS is met on this extraction.
+fell from 71 ps to 17 ps. Sign-off's slack and electrical checks alone on
+this database (``signoff run --only slack,electrical``, 484 s) agree::
+
+    figures: period_ns=1 setup_slack_ns=0.016756 hold_slack_ns=-0.00225
+    fail hold/func/FF: -0.00225 ns, g_post[17].u_sram.read_enable_q_reg/QN
+         to g_post[17].u_sram.u_macro/ren_in; 1 of 21563 endpoints miss
+    fail slew/func/SS: 22 pins over; worst _109135_/B1 0.342 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - ``engine_floorplan_route``
+     - this run
+   * - setup, SS
+     - -63.8 ps, 210 endpoints
+     - +16.8 ps, met in every mode
+   * - hold
+     - -6.5 ps at SS (13), -4.4 ps at FF (20)
+     - -2.25 ps at FF, one endpoint (a memory's read enable)
+   * - slew over 320 ps (SS, TT, FF)
+     - 98, 51, 70 pins, worst 381 ps
+     - 22, 11, 14 pins, worst 342 ps
 
 .. image:: pictures/engine_closure.png
    :width: 480
@@ -152,5 +174,5 @@ Not run or not checked
   route. It has still not run alone.
 - The top has not been rebuilt with the new abstract, ring-clock leaves
   and engine views.
-- The engine's whole sign-off run has not been made on this database, so
-  sign-off's own setup, hold and slew figures are not in this record.
+- The engine's whole sign-off run has not been made on this database,
+  only its slack and electrical checks.
