@@ -287,9 +287,9 @@ causes of the misses and for limits that no check reports.
        as a 65 ps setup margin at global route.
      - fit of the routed engine (``make rc-fit``), engine global route
        and extraction
-     - open: +33.9 ps at global route and +16.8 ps on the final stage's
-       extraction, a gap of 17 ps (``engine_closure``); sign-off's run
-       on it is still to come
+     - open: +33.9 ps at global route and +16.8 ps in sign-off's slack
+       check on the routed engine, a gap of 17 ps (``engine_closure``);
+       the whole sign-off run is still to come
    * - L2
      - Register clock skew of 198.7 ps in the engine and 7,030 hold
        buffers from the tree. The 1,024 syndrome ring registers behind
