@@ -59,7 +59,7 @@ SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(TOP)_$(mode).sdc)
 OPENROAD := openroad -no_init -exit
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(B))/runtime.txt
 
-.PHONY: rc-fit synth floorplan pdn place resize cts grt route eco final abstract views route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
+.PHONY: rc-fit synth floorplan pdn place resize cts grt route eco final abstract views handoff route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
@@ -91,9 +91,9 @@ $(B)/grt.stamp: $(B)/cts.odb flow/grt.tcl flow/platform.tcl flow/rc.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/route.stamp: $(B)/grt.odb flow/route.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(ROUTE_THREADS) $(ROUTE_ROUNDS))
-$(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/platform.tcl flow/rc.tcl $(SDC_DIR)/$(TOP)_func.sdc FORCE
-	$(call stamp,$(LEVEL) $(THREADS))
-$(B)/final.stamp: $(B)/route.odb flow/final.tcl flow/platform.tcl flow/rc.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
+$(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
+	$(call stamp,$(LEVEL) $(ROUTE_THREADS))
+$(B)/final.stamp: $(B)/eco.odb flow/final.tcl flow/platform.tcl flow/rc.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 
 # STAGES
@@ -143,12 +143,11 @@ $(B)/route.odb: $(B)/route.stamp
 	$(call TIMED,route) env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -20 $(B)/route.log; exit 1; }
 
 # The ECO stage repairs slew, hold and setup on the extracted routed
-# database and reroutes what it changed, with the routed cells locked. It is
-# not yet part of the chain to the final database: on the engine its
-# detailed route reported 3,981,640 violations in its first round, at 43 GB,
-# and was stopped (run record engine_floorplan_route).
+# database and reroutes what it changed, with the routed cells locked; the
+# final stage reads its database. Its detailed route gets the route stage's
+# threads.
 $(B)/eco.odb: $(B)/eco.stamp
-	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl > $(B)/eco.log 2>&1 || { tail -20 $(B)/eco.log; exit 1; }
+	$(call TIMED,eco) env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(B)/eco.log 2>&1 || { tail -20 $(B)/eco.log; exit 1; }
 
 $(B)/final.odb: $(B)/final.stamp
 	$(call TIMED,final) $(OPENROAD) flow/final.tcl > $(B)/final.log 2>&1 || { tail -20 $(B)/final.log; exit 1; }
@@ -196,6 +195,62 @@ ifeq ($(LEVEL),top)
 build/engine/ldpc_engine.lef build/engine/ldpc_engine_SS.lib: FORCE
 	$(MAKE) LEVEL=engine views
 endif
+
+# HAND-OFF
+# Chip integration's views of both levels, one folder for each design, with
+# a manifest written last. The target reads the final files of each level
+# and never makes them, so a missing one stops it before anything is
+# written. Every run writes the folder afresh.
+HANDOFF_ENGINE ?= build/engine
+HANDOFF_TOP ?= build/top
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_THREADS ?= 4
+HANDOFF_FINAL := final.odb final.gds final.v final_pg.v final.spef
+HANDOFF_INPUTS := $(foreach dir,$(HANDOFF_ENGINE) $(HANDOFF_TOP),$(addprefix $(dir)/,$(HANDOFF_FINAL))) $(HANDOFF_ENGINE)/ldpc_engine.lef
+HANDOFF_TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(HANDOFF_WORK)/runtime.txt
+
+# Views of one level: its final folder, its design and its blocks' slow
+# Liberty. The extraction rules of the kit have no corners, so each corner's
+# SPEF is the same file.
+define handoff_level
+	mkdir -p $(HANDOFF_DIR)/$(2) $(HANDOFF_WORK)/$(2)
+	cp $(1)/final.gds $(HANDOFF_DIR)/$(2)/$(2).gds
+	cp $(1)/final.v $(HANDOFF_DIR)/$(2)/$(2).v
+	cp $(1)/final_pg.v $(HANDOFF_DIR)/$(2)/$(2)_pg.v
+	for corner in $(CORNERS); do \
+	  cp $(1)/final.spef $(HANDOFF_DIR)/$(2)/$(2)_$$corner.spef; \
+	done
+	for corner in $(CORNERS); do \
+	  log=$(HANDOFF_WORK)/$(2)/timing_model_$$corner.log; \
+	  env OUT_DIR=$(1) VIEW_DIR=$(HANDOFF_WORK)/$(2) VIEW_STAGE=final TOP=$(2) CORNER=$$corner BLOCK_LIBS="$(3)" THREADS=$(HANDOFF_THREADS) \
+	    $(call HANDOFF_TIMED,$(2)_lib_$$corner) $(OPENROAD) flow/timing_model.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  cp $(HANDOFF_WORK)/$(2)/$(2)_$$corner.lib $(HANDOFF_DIR)/$(2)/; \
+	done
+	for mode in $(MODES); do \
+	  log=$(HANDOFF_WORK)/$(2)/sdc_$$mode.log; \
+	  env HANDOFF_INPUT=$(1) HANDOFF_SDC=$(HANDOFF_DIR)/$(2)/$(2)_$$mode.sdc TOP=$(2) MODE=$$mode BLOCK_LIBS="$(3)" THREADS=$(HANDOFF_THREADS) \
+	    $(call HANDOFF_TIMED,$(2)_sdc_$$mode) $(OPENROAD) flow/handoff/resolve_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+endef
+
+handoff:
+	@missing=""; \
+	for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "handoff: missing$$missing"; \
+	  echo "handoff: build them with 'make LEVEL=engine final views' and 'make LEVEL=top final'"; \
+	  exit 1; \
+	fi
+	rm -rf $(HANDOFF_DIR)/ldpc_engine $(HANDOFF_DIR)/ldpc_decoder $(HANDOFF_DIR)/README.txt $(HANDOFF_DIR)/MANIFEST.tsv $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp flow/handoff/README.txt $(HANDOFF_DIR)/README.txt
+	$(call handoff_level,$(HANDOFF_ENGINE),ldpc_engine,)
+	cp $(HANDOFF_ENGINE)/ldpc_engine.lef $(HANDOFF_DIR)/ldpc_engine/
+	$(call handoff_level,$(HANDOFF_TOP),ldpc_decoder,$(HANDOFF_DIR)/ldpc_engine/ldpc_engine_SS.lib)
+	env HANDOFF_INPUT=$(HANDOFF_TOP) HANDOFF_LEF=$(HANDOFF_DIR)/ldpc_decoder/ldpc_decoder.lef \
+	  $(OPENROAD) flow/handoff/top_abstract.tcl > $(HANDOFF_WORK)/ldpc_decoder/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/ldpc_decoder/abstract.log; exit 1; }
+	python3 flow/handoff/manifest.py $(HANDOFF_DIR)
 
 # ROUTING CHECK
 # A global route of the placed engine, with its congestion report and map.

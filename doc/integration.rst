@@ -9,17 +9,52 @@ and the sizes are derived in the floorplan notes.
 Views
 =====
 
-``make LEVEL=engine views`` writes the engine's abstract
-(``build/engine/ldpc_engine.lef``) and one timing view per corner
-(``ldpc_engine_SS.lib``, ``_TT`` and ``_FF``), each corner in an OpenROAD
-session of its own. The views are written from the functional constraints
-without their port drivers, because ``write_timing_model`` would count the
-driver into every arc. The top's placement reads the slow view.
+``make handoff`` collects the views of both levels in ``build/handoff``,
+with one folder for each design (``ldpc_engine`` and ``ldpc_decoder``):
 
-The views come from the routed engine's final database. ``make LEVEL=engine
-final views`` and ``make LEVEL=top final`` build the routed GDS, DEF,
-netlists (with and without supplies) and SPEF of both levels in
-``build/engine`` and ``build/top``.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - routed layout (the top's contains the four engines)
+   * - ``NAME.lef``
+     - abstract
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - timing view of each corner
+   * - ``NAME.v``, ``NAME_pg.v``
+     - final netlist with scan, without and with supply connections
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - extracted parasitics
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_bist.sdc``
+     - constraints of each mode
+
+``MANIFEST.tsv`` in the folder gives the size and SHA-256 of every file, and
+``README.txt`` repeats the notes below.
+
+The target reads the final files in ``build/engine`` and ``build/top`` and
+never rebuilds them. If one is missing it stops with the file's name, and
+``make LEVEL=engine final views`` and ``make LEVEL=top final`` must be run
+first. The top's abstract is written from its final database. The engine's
+is ``build/engine/ldpc_engine.lef``, the abstract that the top level reads.
+
+Each timing view is written in an OpenROAD session of its own, from the
+functional constraints without their port drivers, because
+``write_timing_model`` would count the driver into every arc. The top's view
+times the engines through the engine's view of the same corner. ``make
+LEVEL=engine views`` writes the engine's abstract and views into
+``build/engine``, and the top's placement reads the slow view from there.
+
+The kit has a single set of extraction rules, so the three SPEF files of a
+level hold the same extraction. The top's SPEF covers its own nets only.
+
+The mode constraints place the port delays at the register nearest each
+clock's mean arrival, which they measure on the routed clock tree with the
+sign-off command's Tcl. The hand-off SDC files are these constraints read
+on the final database at SS and FF and written back with ``write_sdc``, so
+they name the chosen register pins, set the clocks propagated and need only
+the netlist.
 
 Placement of the block
 ======================

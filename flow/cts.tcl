@@ -181,9 +181,9 @@ if {$::env(TOP) eq "ldpc_engine"} {
 # the spine, one level with each pair of engine pins, and a buffer beside
 # each pin, so the four copies see equal wire. A delay line between the
 # clock port and the registers' tree then sets the top's registers late by
-# as much as the engines' FF hold on paths into them needs, one stage at a
+# as much as the engines' hold on paths into them needs, one stage at a
 # time while paths out of the engines keep more hold margin than paths into
-# them.
+# them, at the worse of SS and FF each.
 proc worst_hold {paths} {
   set worst 1e9
   foreach path $paths {
@@ -192,12 +192,22 @@ proc worst_hold {paths} {
   return $worst
 }
 
+# Hold into and out of the engines, the worse of the two corners each, since
+# the engines' views give each corner its own insertion delay and the top's
+# spine scales differently from it.
 proc block_hold {} {
   estimate_parasitics -placement
   set inputs [get_pins -of_objects [get_cells u_engine_*] -filter "direction==input && name!~ring* && name!~scan*"]
   set outputs [get_pins -of_objects [get_cells u_engine_*] -filter "direction==output && name!~ring* && name!~scan*"]
-  set into [worst_hold [find_timing_paths -path_delay min -corner FF -to $inputs -group_path_count 20]]
-  set out_of [worst_hold [find_timing_paths -path_delay min -corner FF -from $outputs -group_path_count 20]]
+  set into 1e9
+  set out_of 1e9
+  foreach corner {SS FF} {
+    set corner_into [worst_hold [find_timing_paths -path_delay min -corner $corner -to $inputs -group_path_count 20]]
+    set corner_out [worst_hold [find_timing_paths -path_delay min -corner $corner -from $outputs -group_path_count 20]]
+    puts "  $corner: into [format %.1f $corner_into] ps, out of [format %.1f $corner_out] ps"
+    set into [expr {min($into, $corner_into)}]
+    set out_of [expr {min($out_of, $corner_out)}]
+  }
   return [list $into $out_of]
 }
 
@@ -248,11 +258,11 @@ if {[llength $blocks]} {
   read_flow_constraints
   set_propagated_clock [all_clocks]
   lassign [block_hold] into out_of
-  puts "engine hold at FF with no delay line: into [format %.1f $into] ps, out of [format %.1f $out_of] ps"
+  puts "engine hold, worse corner, with no delay line: into [format %.1f $into] ps, out of [format %.1f $out_of] ps"
 
   set previous $port_net
   set stages 0
-  while {$into < $out_of && $stages < 12} {
+  while {$into < $out_of && $stages < 24} {
     set net [clock_buffer "clkbuf_delay_$stages" $previous $spine_x [expr {6000 + 1500 * $stages}]]
     foreach iterm $tree_loads {
       $iterm disconnect
@@ -261,7 +271,7 @@ if {[llength $blocks]} {
     set previous $net
     incr stages
     lassign [block_hold] into out_of
-    puts "delay line of $stages stages: engine hold at FF into [format %.1f $into] ps, out of [format %.1f $out_of] ps"
+    puts "delay line of $stages stages: engine hold, worse corner, into [format %.1f $into] ps, out of [format %.1f $out_of] ps"
   }
   global_connect
 }
@@ -301,9 +311,18 @@ proc balance_clock_gates {} {
   set block [ord::get_db_block]
   set gated {}
   set gates [get_cells * -filter "ref_name =~ ICG*"]
+  # Escaped names differ between the database and the timer at the top, so
+  # cells are matched through their database objects.
+  set sta_cells {}
+  foreach cell [get_cells *] {
+    dict set sta_cells [[sta::sta_to_db_inst $cell] getName] $cell
+  }
+  set gate_insts {}
   foreach gate $gates {
-    set net [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
-    dict set gated [get_full_name $gate] [lmap name [gated_registers $net] {get_pins $name/CLK}]
+    set inst [sta::sta_to_db_inst $gate]
+    dict set gate_insts [$inst getName] $inst
+    set net [[$inst findITerm GCLK] getNet]
+    dict set gated [$inst getName] [lmap name [gated_registers $net] {get_pins -of_objects [dict get $sta_cells $name] -filter "lib_pin_name==CLK"}]
   }
   set free {}
   set gated_names {}
@@ -327,8 +346,9 @@ proc balance_clock_gates {} {
     set gap [expr {$target - [mean_arrival $pins]}]
     puts "clock gate $gate: [llength $pins] registers, [format %.1f $gap] ps before the free registers"
     while {$gap > 10 && $stages < 16} {
-      set clock_pin [get_pins $gate/CLK]
-      set location [[[$block findInst $gate] findITerm CLK] getAvgXY]
+      set inst [dict get $gate_insts $gate]
+      set clock_pin [get_pins -of_objects [dict get $sta_cells $gate] -filter "lib_pin_name==CLK"]
+      set location [[$inst findITerm CLK] getAvgXY]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
         -location [list [expr {[lindex $location 1] / 1000.0}] [expr {[lindex $location 2] / 1000.0}]] \
         -buffer_name clkbuf_gate_${stages}_[regsub -all {[^A-Za-z0-9]+} $gate _] \

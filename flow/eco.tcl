@@ -7,11 +7,11 @@ source $::env(FLOW_DIR)/rc.tcl
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# One set of extraction rules serves both corners.
+# One set of extraction rules serves both corners. This extraction read the
+# engine's setup and slew as sign-off's did (run engine_closure).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT_DIR)/eco_route.spef
@@ -21,83 +21,180 @@ foreach corner {SS FF} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-# The incremental route starts from the first route's layers, reserves and
-# pin access. Started without them, its guides differed from the first
-# route's, and the detailed router took every net for new (3,981,640
-# violations on the engine, run engine_floorplan_route).
-global_route_layers
-pin_access
-global_route -start_incremental
-
-# PORT BUFFERS
-puts "port buffers: [buffer_ports]"
-
-# REPAIR ON EXTRACTED PARASITICS
-# Hold keeps 5 ps more than sign-off needs, since flat timing reads hold
-# inside a block a few ps worse than the block alone.
-repair_design
-repair_timing -hold -hold_margin 10 -setup_margin 0
-repair_timing -setup -setup_margin 0
-
-# LEGALIZATION
-# Only new and resized cells may move. Left free, the legalizer moved
-# routed cells as well, and the reroute of their nets left the detailed
-# router with 469,000 violations (run record top_route).
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# THRESHOLD SWAPS
+# The ECO changes only the threshold flavor of placed cells, which keeps
+# every footprint and pin, so the routing stands as it is. Rerouting the
+# engine after new buffers failed twice: the incremental detailed route
+# took every net for new (3,981,640 violations in run
+# engine_floorplan_route, 4,598,772 and a crash at the end of its first
+# round in run engine_closure, even with the route stage's layers and pin
+# access set first).
+proc flavor_of {master_name} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavor]} {
+    return $flavor
   }
+  return ""
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
 
-# REROUTE
-# Nets of every cell that is new or has moved lose their wires, and the
-# router rebuilds them from new guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+proc swap_flavor {inst step} {
+  set order {R L SL}
+  set name [[$inst getMaster] getName]
+  set flavor [flavor_of $name]
+  if {$flavor eq ""} {
+    return 0
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+  set index [expr {[lsearch $order $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return 0
+  }
+  regsub {_(R|L|SL)$} $name _[lindex $order $index] new_name
+  set master [[ord::get_db] findMaster $new_name]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+    return 0
+  }
+  set sta_inst [get_cells -quiet [$inst getName]]
+  replace_cell $sta_inst [lindex [get_lib_cells */$new_name] 0]
+  return 1
+}
+
+proc db_inst {pin} {
+  return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+
+# SLEW
+# Drivers of pins over 300 ps (the limit is 320 ps) move to a faster
+# flavor, at most twice.
+proc slew_violators {} {
+  set report $::env(OUT_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
     }
   }
+  close $stream
+  return [lsort -unique $pins]
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets rerouted: [dict size $touched]"
-global_route -end_incremental -allow_congestion
 
-# A net that the router cannot reach (DRT-1231) stops it even where the ECO
-# did not touch it. The fallback then routes every net again from the
-# guides, which takes about as long as the first detailed route.
-if {[catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "ECO reroute stopped: $message"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set_max_transition 300 [current_design]
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set pins [slew_violators]
+  puts "slew round $round: [llength $pins] pins over 300 ps"
+  set drivers {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach driver_pin $driver {
+      set inst [db_inst $driver_pin]
+      dict set drivers [$inst getName] $inst
     }
   }
-  detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  dict for {name inst} $drivers {
+    incr slew_swaps [swap_flavor $inst 1]
+  }
 }
-check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt
+puts "slew swaps: $slew_swaps"
+set remaining [slew_violators]
+puts "pins over 300 ps after the swaps: [llength $remaining]"
+set drivers {}
+foreach name $remaining {
+  set pin [get_pins $name]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  dict lappend drivers [get_full_name $driver] "$name [format %.0f [get_property $pin slew_max]]"
+}
+dict for {driver loads} $drivers {
+  puts "  driver $driver ([get_property [get_cells -of_objects [get_pins $driver]] ref_name]): $loads"
+}
+set_max_transition 320 [current_design]
+puts "pins over 320 ps after the swaps: [llength [slew_violators]]"
+
+# HOLD
+# Each endpoint with less than 5 ps of hold at SS or FF gets its data-path
+# cells one flavor slower, nearest the endpoint first, while the path keeps
+# 30 ps of setup. A memory input whose path is already all R (the slowest
+# flavor) gets its memory's clock tap one flavor faster instead, which
+# clocks that memory earlier.
+set hold_target 5
+set setup_reserve 30
+set hold_swaps 0
+set tap_swaps 0
+# Paths are read into plain lists first, since a later search or a swap
+# frees the timer's path objects.
+proc hold_misses {target} {
+  set misses {}
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $target \
+        -group_path_count 500 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      if {[dict exists $misses $endpoint]} {
+        continue
+      }
+      set pins [lmap point [get_property $path points] {get_property $point pin}]
+      dict set misses $endpoint [list [get_property $path slack] $pins]
+    }
+  }
+  return $misses
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set misses [hold_misses $hold_target]
+  puts "hold round $round: [dict size $misses] endpoints under $hold_target ps"
+  if {![dict size $misses]} {
+    break
+  }
+  dict for {endpoint miss} $misses {
+    lassign $miss slack pins
+    set swapped 0
+    foreach pin [lreverse [lrange $pins 1 end-1]] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [db_inst $pin]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_reserve} {
+        continue
+      }
+      if {[swap_flavor $inst -1]} {
+        incr hold_swaps
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      set end_inst [db_inst $endpoint]
+      if {[[$end_inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set tap_inst ""
+        foreach iterm [[[$end_inst findITerm rclk] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set tap_inst [$iterm getInst]
+          }
+        }
+        if {$tap_inst ne "" && [swap_flavor $tap_inst 1]} {
+          incr tap_swaps
+          set swapped 1
+        }
+      }
+    }
+    puts "  [get_full_name $endpoint] [format %.1f $slack] ps: [expr {$swapped ? {swapped} : {not mended}}]"
+  }
+}
+# The timer's figures after replace_cell are not kept: in this session they
+# read setup -654 ps where a fresh session on the written database read
+# +16.8 ps. The final stage extracts and reports afresh.
+puts "hold swaps: $hold_swaps data-path cells, $tap_swaps memory clock taps"
+check_placement -verbose
 
 write_db $::env(OUT_DIR)/eco.odb

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $::env(OUT_DIR)/route.odb
+read_db $::env(OUT_DIR)/eco.odb
 foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/platform.tcl
 set corner $::env(CORNER)
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 read_db $::env(OUT_DIR)/$stage.odb
-foreach lib [corner_libs $corner] {
+foreach lib [concat [corner_libs $corner] [block_libs $corner]] {
   read_liberty $lib
 }
 set_thread_count $::env(THREADS)
@@ -15,7 +15,8 @@ source $platform/setRC.tcl
 set source_sdc [open $::env(SDC_DIR)/$::env(TOP)_func.sdc]
 set text [read $source_sdc]
 close $source_sdc
-set plain_sdc $::env(OUT_DIR)/timing_model_$corner.sdc
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(OUT_DIR)}]
+set plain_sdc $view_dir/timing_model_$corner.sdc
 set stripped [open $plain_sdc w]
 foreach line [split $text "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
@@ -30,11 +31,13 @@ if {$::clock_tree_built} {
 }
 
 # PARASITICS
-# The routed block is extracted; earlier stages are estimated.
+# The routed block is extracted; earlier stages are estimated. At the top
+# the extraction holds the top's own nets, and the engines are timed
+# through their own views.
 if {$stage eq "final"} {
   read_spef $::env(OUT_DIR)/final.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
-write_timing_model -library_name $::env(TOP)_$corner $::env(OUT_DIR)/$::env(TOP)_$corner.lib
+write_timing_model -library_name $::env(TOP)_$corner $view_dir/$::env(TOP)_$corner.lib

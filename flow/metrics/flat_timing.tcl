@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/platform.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
-if {$corner ni {SS FF} || $mode ni {func bist}} {
+if {$corner ni {SS FF} || $mode ni {func bist shift}} {
   error "corner $corner or mode $mode unknown"
 }
 set engines {u_engine_sw u_engine_nw u_engine_se u_engine_ne}
@@ -101,7 +101,9 @@ proc engine_crossings {engine clock patterns} {
   return $pins
 }
 foreach engine $engines {
-  set_case_analysis [expr {$mode eq "func" ? 1 : 0}] [get_pins $engine/bist_busy_reg/QN]
+  if {$mode ne "shift"} {
+    set_case_analysis [expr {$mode eq "func" ? 1 : 0}] [get_pins $engine/bist_busy_reg/QN]
+  }
   set core_crossings [engine_crossings $engine clk {*stage1_reg *fast_limit*_reg *min_max_limit*_reg}]
   set ring_crossings [engine_crossings $engine ring_clk {*stage1_reg *bist_result*_reg}]
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_crossings
@@ -109,7 +111,7 @@ foreach engine $engines {
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_crossings
   set_false_path -hold -from [get_clocks clk] -to $ring_crossings
   set lockups [get_pins -quiet $engine/scan_lockup_*/Q]
-  if {[llength $lockups]} {
+  if {[llength $lockups] && $mode ne "shift"} {
     set_false_path -through $lockups
   }
 }

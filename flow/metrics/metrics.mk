@@ -42,7 +42,7 @@ FLAT_ENGINE_SPEF ?= build/engine/final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_NETLISTS :=
 endif
-FLAT_SESSIONS := $(foreach mode,func bist,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+FLAT_SESSIONS := $(foreach mode,func bist shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
 
 # Every session runs to its end, and the target fails afterwards if any of
 # them failed or left no status.
@@ -111,3 +111,18 @@ pin-order:
 	  --top-def $(PIN_ORDER_TOP_DEF) --run '$(PIN_ORDER_RUN)'
 	python3 flow/metrics/pin_order.py top $(PIN_ORDER_TOP_DEF) $(PIN_ORDER_DIR)/ldpc_decoder_pins.rst \
 	  --run '$(PIN_ORDER_RUN)'
+
+# ENGINE CONTEXT
+# The engines' port budgets as the routed top times them, one session for
+# each mode and corner, and the engine's context SDC for each mode.
+CONTEXT_DIR ?= $(METRICS_DIR)
+.PHONY: engine-context
+engine-context:
+	@mkdir -p $(CONTEXT_DIR)
+	for mode in func bist shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner CONTEXT_DB=build/top/final.odb CONTEXT_SPEF=build/top/final.spef \
+	  BLOCK_LIBS="$(BLOCK_LIBS_top)" CONTEXT_REPORT=$(CONTEXT_DIR)/engine_context_$${mode}_$$corner.txt \
+	  $(OPENROAD) flow/metrics/engine_context.tcl > $(CONTEXT_DIR)/engine_context_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(CONTEXT_DIR)/engine_context_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 flow/metrics/engine_context.py $(CONTEXT_DIR) $(CONTEXT_DIR)
