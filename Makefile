@@ -91,7 +91,7 @@ $(B)/grt.stamp: $(B)/cts.odb flow/grt.tcl flow/platform.tcl flow/rc.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/route.stamp: $(B)/grt.odb flow/route.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(ROUTE_THREADS) $(ROUTE_ROUNDS))
-$(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
+$(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
 	$(call stamp,$(LEVEL) $(ROUTE_THREADS))
 $(B)/final.stamp: $(B)/eco.odb flow/final.tcl flow/platform.tcl flow/rc.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
@@ -167,9 +167,13 @@ $(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BLOCK_VIEWS_$(LEVEL)) \
 	  --reference-dir $(B) --map-files $(wildcard $(PLATFORM_DIR)/*map)
 
-$(B)/final.gds: $(B)/final.odb $(B)/klayout.lyt $(BLOCK_GDS_$(LEVEL))
+# The router's ext-0 stubs are split into paths of their own first, since
+# KLayout's DEF reader joins them into the wire before and drops a few nm of
+# metal that the database has.
+$(B)/final.gds: $(B)/final.odb $(B)/klayout.lyt $(BLOCK_GDS_$(LEVEL)) flow/def_stubs.py
+	python3 flow/def_stubs.py $(B)/final.def $(B)/final_stream.def
 	cd $(B) && GDS_ALLOW_EMPTY='fakeregfile.*' $(call TIMED,gds) klayout -zz -rd design_name=$(TOP) \
-	  -rd in_def=final.def -rd in_files="$(CELL_GDS) $(abspath $(BLOCK_GDS_$(LEVEL)))" \
+	  -rd in_def=final_stream.def -rd in_files="$(CELL_GDS) $(abspath $(BLOCK_GDS_$(LEVEL)))" \
 	  -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	  -r $(KLAYOUT_SCRIPTS)/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
 
@@ -293,8 +297,8 @@ early: $(B)/$(EARLY_INPUT_$(LEVEL))
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # (the engine first, since the top's levels check reads its verdict), and
-# the project's own checks of what the command does not measure: scan shift,
-# the four-state reset run, utilization and the other layout figures, IR
+# the project's own checks of what the command does not measure: scan shift
+# and capture, the BIST march at gate level, the four-state reset run, utilization and the other layout figures, IR
 # drop in bist, and flat timing.
 .PHONY: signoff
 signoff:
@@ -303,8 +307,9 @@ signoff:
 	failed=""; \
 	signoff run signoff/ldpc_engine.toml || failed="$$failed engine"; \
 	signoff run signoff/ldpc_decoder.toml || failed="$$failed top"; \
-	$(MAKE) LEVEL=engine scan-sim SCAN_DB=build/engine/final.odb || failed="$$failed engine-scan"; \
-	$(MAKE) LEVEL=top scan-sim SCAN_DB=build/top/final.odb ENGINE_DB=build/engine/final.odb || failed="$$failed top-scan"; \
+	$(MAKE) LEVEL=engine scan-sim SCAN_CAPTURE=1 SCAN_DB=build/engine/final.odb || failed="$$failed engine-scan"; \
+	$(MAKE) LEVEL=top scan-sim SCAN_CAPTURE=1 SCAN_DB=build/top/final.odb ENGINE_DB=build/engine/final.odb || failed="$$failed top-scan"; \
+	$(MAKE) bist-sim || failed="$$failed bist"; \
 	$(MAKE) four-state || failed="$$failed four-state"; \
 	$(MAKE) LEVEL=engine metrics METRICS_STAGE=final || failed="$$failed engine-metrics"; \
 	$(MAKE) LEVEL=top metrics METRICS_STAGE=final || failed="$$failed top-metrics"; \

@@ -287,9 +287,9 @@ causes of the misses and for limits that no check reports.
        as a 65 ps setup margin at global route.
      - fit of the routed engine (``make rc-fit``), engine global route
        and extraction
-     - open: +33.9 ps at global route and +16.8 ps in sign-off's slack
-       check on the routed engine, a gap of 17 ps (``engine_closure``);
-       the whole sign-off run is still to come
+     - closed: +33.9 ps at global route and +16.8 ps in the engine's
+       whole sign-off run, a gap of 17 ps (``engine_closure``,
+       ``engine_eco``)
    * - L2
      - Register clock skew of 198.7 ps in the engine and 7,030 hold
        buffers from the tree. The 1,024 syndrome ring registers behind
@@ -301,18 +301,23 @@ causes of the misses and for limits that no check reports.
        after the tree with their flops, ends and lockup latches kept.
      - engine clock tree stage, scan-shift simulation
      - open: 4,668 hold buffers, 628 pairs on different leaves, 108.7 ps
-       of skew on placement estimates (``engine_closure``); skew on the
-       extracted engine and the scan-shift run are still to come
+       of skew on placement estimates (``engine_closure``); sign-off's
+       clocks check passes on the extracted engine (``engine_eco``), and
+       the scan-shift run on the final engine is under way
    * - L3
      - The ECO stage's incremental global route ran without the route
        stage's layers, layer reserves and pin access, and its detailed
        route took every net for new (3,981,640 violations).
      - serious
      - The ECO sets the same layers, reserves and pin access before its
-       incremental route, and falls back to a full reroute from the guides
-       if the router stops.
-     - engine ECO stage
-     - open: not yet run
+       incremental route. With them its route still took every net for new
+       (4,598,772 violations, then a crash). The cause was the extraction in
+       the same session, which rewrites the routed wires' encoding; the ECO
+       now extracts in a child session. Until the reroute is tried again,
+       the ECO changes threshold flavors only, with no reroute.
+     - ``engine_eco``
+     - open: the reroute with the child-session extraction has not run;
+       the threshold-swap ECO passed DRC, LVS, slack and clocks
    * - L4
      - Scan capture loads the plain capture registers from the memories,
        whose words the patterns do not set, so 3,466 cells fed only by

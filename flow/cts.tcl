@@ -159,21 +159,23 @@ global_connect
 # register tree's root read 474 ps of slew at global route, and hold -189.7
 # ps at FF (run engine_clock_detour). The engine's clock nets are cut to
 # 40 um with the tree's own buffers, after the memory taps and ahead of
-# timing repair, which then sees the new buffers. The top routes with no
-# overflow, and its engine trunk is balanced by the delay line below.
-if {$::env(TOP) eq "ldpc_engine"} {
-  set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  set other_buffers {}
-  foreach cell [get_lib_cells */BUF*] {
-    if {[get_name $cell] ni $clock_buffers} {
-      lappend other_buffers $cell
-    }
+# timing repair, which then sees the new buffers. At the top the leaf moves
+# and the split ring leaves left a 150 um net between two ring-clock
+# buffers, whose far buffer took 330 ps of input slew and clocked its 17
+# registers 112 ps after the others at FF (hold -10.2 ps, run engine_eco),
+# so the top's clock nets are cut too. Its engine trunk, built below, is
+# balanced by the delay line.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set other_buffers {}
+foreach cell [get_lib_cells */BUF*] {
+  if {[get_name $cell] ni $clock_buffers} {
+    lappend other_buffers $cell
   }
-  set_dont_use $other_buffers
-  repair_clock_nets -max_wire_length 40
-  unset_dont_use $other_buffers
-  set_dont_use $dont_use_cells
 }
+set_dont_use $other_buffers
+repair_clock_nets -max_wire_length 40
+unset_dont_use $other_buffers
+set_dont_use $dont_use_cells
 
 # ENGINE CLOCK TRUNK
 # The engines' clk pins are fed ahead of the registers' tree by a trunk of

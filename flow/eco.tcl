@@ -1,5 +1,14 @@
 source $::env(FLOW_DIR)/platform.tcl
 
+# EXTRACTED PARASITICS
+# The routed database is extracted in a session of its own. Extraction
+# rewrites the wires' encoding in the database it runs on: an ECO database
+# written after an extraction in the same session had 27,375 stacked VIA12
+# and VIA23 without their M2 pads (18,939 V1 enclosure markers at
+# sign-off), and the incremental detailed route of such a session took
+# every net for new (run engine_eco). One set of extraction rules serves
+# both corners.
+exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $::env(OUT_DIR)/eco_extract.log 2>@1
 read_db $::env(OUT_DIR)/route.odb
 read_corners
 set_thread_count $::env(THREADS)
@@ -8,13 +17,6 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# EXTRACTED PARASITICS
-# One set of extraction rules serves both corners. This extraction read the
-# engine's setup and slew as sign-off's did (run engine_closure).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/eco_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(OUT_DIR)/eco_route.spef
 }
@@ -24,11 +26,10 @@ report_worst_slack -min -digits 1
 # THRESHOLD SWAPS
 # The ECO changes only the threshold flavor of placed cells, which keeps
 # every footprint and pin, so the routing stands as it is. Rerouting the
-# engine after new buffers failed twice: the incremental detailed route
-# took every net for new (3,981,640 violations in run
-# engine_floorplan_route, 4,598,772 and a crash at the end of its first
-# round in run engine_closure, even with the route stage's layers and pin
-# access set first).
+# engine after new buffers failed twice, in sessions that had extracted
+# the database first (3,981,640 violations in run engine_floorplan_route,
+# 4,598,772 and a crash at the end of its first round in run
+# engine_closure).
 proc flavor_of {master_name} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavor]} {
     return $flavor
@@ -117,6 +118,84 @@ dict for {driver loads} $drivers {
 }
 set_max_transition 320 [current_design]
 puts "pins over 320 ps after the swaps: [llength [slew_violators]]"
+
+# PORT REGISTER CLOCKS
+# Registers on port paths must be clocked within 50 ps of their mean at
+# every corner. The tree left three of the engine's rt_data registers 69 ps
+# late at SS (run engine_eco), so the clock buffers above each late port
+# register move to a faster flavor, the leaf first, while any is over 40 ps.
+proc port_registers {} {
+  set inputs [get_ports -filter "direction==input" {ld_* rt_credit engine_id* ring_in_* bm_* chan* dec_ready}]
+  set outputs [get_ports -filter "direction==output" {rt_* ring_out_* bm_* chan* dec_*}]
+  set registers {}
+  if {[llength $inputs]} {
+    foreach path [find_timing_paths -corner SS -from $inputs -group_path_count 5000 -endpoint_path_count 1] {
+      dict set registers [get_cells -of_objects [get_property $path endpoint]] 1
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path [find_timing_paths -corner SS -to $outputs -group_path_count 5000 -endpoint_path_count 1] {
+      dict set registers [get_cells -of_objects [get_property $path startpoint]] 1
+    }
+  }
+  set pins {}
+  foreach register [dict keys $registers] {
+    set pin [get_pins -quiet -of_objects $register -filter "lib_pin_name==CLK"]
+    if {[llength $pin] && "clk" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          return [$other getInst]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set port_swaps 0
+set port_pins [port_registers]
+for {set round 0} {$round < 4 && [llength $port_pins]} {incr round} {
+  set arrivals [lmap pin $port_pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set late {}
+  foreach pin $port_pins arrival $arrivals {
+    if {$arrival > $mean + 40} {
+      lappend late [db_inst $pin]
+    }
+  }
+  puts "port registers round $round: [llength $port_pins], mean clock arrival [format %.1f $mean] ps, [llength $late] over 40 ps late"
+  if {![llength $late]} {
+    break
+  }
+  set swapped {}
+  foreach register $late {
+    set driver [clock_driver $register]
+    while {$driver ne ""} {
+      if {[dict exists $swapped [$driver getName]]} {
+        break
+      }
+      if {[swap_flavor $driver 1]} {
+        dict set swapped [$driver getName] 1
+        incr port_swaps
+        break
+      }
+      set driver [clock_driver $driver]
+    }
+  }
+}
+puts "port register clock swaps: $port_swaps"
 
 # HOLD
 # Each endpoint with less than 5 ps of hold at SS or FF gets its data-path

@@ -42,7 +42,11 @@ report_worst_slack -min -digits 1
 # at both corners as well, with 10 ps for the 4 to 6 ps that flat timing
 # reads worse inside a block and the 6.5 ps that extraction lost against
 # the clock tree stage.
-repair_design -slew_margin 30 -cap_margin 20
+if {$::env(TOP) eq "ldpc_decoder"} {
+  repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 100
+} else {
+  repair_design -slew_margin 30 -cap_margin 20
+}
 repair_timing -setup -setup_margin 65
 repair_timing -hold -hold_margin 10 -setup_margin 0
 global_route -start_incremental

@@ -21,8 +21,16 @@ foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 puts "port buffers: [buffer_ports]"
 
 # ELECTRICAL REPAIR
+# At the top, two-pin nets of 170 to 190 um across the spine and between
+# the engines' ring ports came out of routing at 380 to 460 ps of slew with
+# estimates inside the limit (run engine_eco), so long nets are cut there
+# regardless of the estimate.
 estimate_parasitics -placement
-repair_design
+if {$::env(TOP) eq "ldpc_decoder"} {
+  repair_design -max_wire_length 100
+} else {
+  repair_design
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,14 +1,24 @@
-.PHONY: scan-sim four-state
+.PHONY: scan-sim four-state bist-sim
 
 # SCAN SHIFT SIMULATION
 # SCAN_DB names the level's database, ENGINE_DB the engine database whose
 # netlist fills the four engines at the top, and SCAN_NETLIST a netlist to
-# simulate in place of the one written from SCAN_DB.
+# simulate in place of the one written from SCAN_DB. SCAN_CAPTURE=1 adds the
+# capture compare against the synthesized netlists (REFERENCE_NETLIST and, at
+# the top, ENGINE_REFERENCE_NETLIST).
 scan-sim:
 	LEVEL=$(LEVEL) SCAN_DB=$(SCAN_DB) ENGINE_DB=$(ENGINE_DB) SCAN_NETLIST=$(SCAN_NETLIST) \
-	  tests/scan/scan_sim.sh
+	  SCAN_CAPTURE=$(SCAN_CAPTURE) REFERENCE_NETLIST=$(REFERENCE_NETLIST) \
+	  ENGINE_REFERENCE_NETLIST=$(ENGINE_REFERENCE_NETLIST) tests/scan/scan_sim.sh
 
 # FOUR-STATE RESET SIMULATION
 # FOUR_STATE_REPLACE=FILE=COPY runs it with one RTL file swapped for a copy.
 four-state:
 	FOUR_STATE_REPLACE=$(FOUR_STATE_REPLACE) tests/four_state/four_state.sh
+
+# BIST SIMULATION
+# The march of all 108 memories on the routed netlists, once fault-free and
+# once with a stuck bit in one memory. ENGINE_NETLIST fills the four engines
+# of TOP_NETLIST.
+bist-sim:
+	TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) tests/bist/bist_sim.sh

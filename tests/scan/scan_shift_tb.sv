@@ -8,19 +8,23 @@ module scan_shift_tb;
 
   logic              clk;
   logic              ring_clk;
+  logic              scan_en;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
   // DESIGN
-  // Only the clocks and the test ports are driven. In shift every scan flop
-  // takes its scan input, so the functional inputs are left open.
+  // In shift every scan flop takes its scan input, so the functional inputs
+  // are left open. The capture build drives them with the reference's values.
   `SCAN_TOP dut (
     .clk       (clk),
     .ring_clk  (ring_clk),
-    .scan_en   (1'b1),
+    .scan_en   (scan_en),
     .test_mode (1'b1),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
+`ifdef SCAN_CAPTURE
+`include "scan_inputs.svh"
+`endif
   );
 
   // EXPECTED CHAINS
@@ -111,7 +115,12 @@ module scan_shift_tb;
   logic seen;
 
   initial begin
+    scan_en = 1'b1;
     #0;
+    if ($test$plusargs("load=")) begin
+      capture();
+      $finish;
+    end
     for (int k = 0; k < CHAINS; k++) begin
       scan_in[k] = pattern(k, 1);
       errors[k] = 0;
@@ -156,5 +165,64 @@ module scan_shift_tb;
     end
     $finish;
   end
+
+  // CAPTURE
+  // +load=FILE gives the scan_in word of each shift edge. After the load one
+  // clock edge with scan_en low captures, and every chain is shifted out
+  // into +unload=FILE, one word per falling edge of clk. Both clocks must
+  // rise together (+ring_skew=0), as in the reference.
+  localparam int MAX_EDGES = 4096;
+
+  logic [CHAINS-1:0] load [0:MAX_EDGES-1];
+  logic [CHAINS-1:0] last_word;
+  string             load_file;
+  string             unload_file;
+  int                unload;
+
+  task automatic capture();
+    if (!$value$plusargs("load=%s", load_file) || !$value$plusargs("unload=%s", unload_file)) begin
+      $display("FAIL: +load and +unload files are needed");
+      return;
+    end
+    if (ring_skew != 0.0 || longest > MAX_EDGES) begin
+      $display("FAIL: capture needs +ring_skew=0 and chains of at most %0d flops", MAX_EDGES);
+      return;
+    end
+    for (int e = 0; e < MAX_EDGES; e++) begin
+      load[e] = 'x;
+    end
+    $readmemb(load_file, load);
+
+    // Icarus returns 1 from $isunknown on an array word with a computed
+    // index, so the word is copied first.
+    last_word = load[longest - 1];
+    if ($isunknown(last_word)) begin
+      $display("FAIL: %s holds fewer than %0d words", load_file, longest);
+      return;
+    end
+
+    scan_in = load[0];
+    for (int e = 1; e <= longest; e++) begin
+      @(posedge clk);
+      @(negedge clk);
+      scan_in = e < longest ? load[e] : '0;
+    end
+
+    scan_en = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    scan_en = 1'b1;
+
+    unload = $fopen(unload_file, "w");
+    for (int p = 0; p < longest; p++) begin
+      if (p > 0) begin
+        @(posedge clk);
+        @(negedge clk);
+      end
+      $fdisplay(unload, "%b", scan_out);
+    end
+    $fclose(unload);
+    $display("SCAN CAPTURE UNLOAD %0d edges", longest);
+  endtask
 
 endmodule

@@ -143,6 +143,7 @@ proc walk_chain {start net} {
         }
         dict set ::on_chain [$object getName] 1
         incr flops
+        lappend ::chain_flops [list $flops [expr {$inversions % 2}] [$object getName]]
         incr inversions
         set clock [clock_of $object]
         if {[lindex $domains end] ne $clock} {
@@ -175,6 +176,19 @@ proc walk_chain {start net} {
 }
 set on_chain {}
 
+# FLOP ORDER
+# One line per chain flop for the capture compare: position from the chain
+# start, inversion parity from the chain start to its scan input, and name.
+set order [open $out_dir/flops.txt w]
+proc write_order {label} {
+  foreach entry $::chain_flops {
+    lassign $entry position parity name
+    puts $::order "$label $position $parity $name"
+  }
+  set ::chain_flops {}
+}
+set chain_flops {}
+
 # CHAINS
 set report [open $out_dir/chains.txt w]
 set count 0
@@ -183,6 +197,7 @@ foreach term [$block getBTerms] {
   if {[regexp {^scan_in\[(\d+)\]$} [$term getName] -> k]} {
     lassign [walk_chain [$term getName] [$term getNet]] flops latches inversion end domains
     puts $report "chain $k flops $flops latches $latches invert $inversion end {$end} clocks {$domains}"
+    write_order "chain $k"
     incr count
     incr traced $flops
   }
@@ -202,10 +217,12 @@ foreach inst [$block getInsts] {
     }
     lassign [walk_chain "[$inst getName] $pin" [$iterm getNet]] flops latches inversion end domains
     puts $report "return {[$inst getName] $pin} flops $flops latches $latches invert $inversion end {$end} clocks {$domains}"
+    write_order "return [$inst getName] $pin"
     incr traced $flops
   }
 }
 close $report
+close $order
 
 # COVERAGE
 # Every scan flop of the block must sit on a traced chain.
