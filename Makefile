@@ -254,6 +254,8 @@ handoff:
 	$(call handoff_level,$(HANDOFF_TOP),ldpc_decoder,$(HANDOFF_DIR)/ldpc_engine/ldpc_engine_SS.lib)
 	env HANDOFF_INPUT=$(HANDOFF_TOP) HANDOFF_LEF=$(HANDOFF_DIR)/ldpc_decoder/ldpc_decoder.lef \
 	  $(OPENROAD) flow/handoff/top_abstract.tcl > $(HANDOFF_WORK)/ldpc_decoder/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/ldpc_decoder/abstract.log; exit 1; }
+	$(MAKE) engine-context CONTEXT_DIR=$(HANDOFF_WORK)/context CONTEXT_TOP=$(HANDOFF_TOP)
+	cp $(HANDOFF_WORK)/context/ldpc_engine_context_*.sdc $(HANDOFF_WORK)/context/engine_budgets.csv $(HANDOFF_DIR)/ldpc_engine/
 	python3 flow/handoff/manifest.py $(HANDOFF_DIR)
 
 # ROUTING CHECK

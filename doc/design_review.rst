@@ -303,7 +303,7 @@ causes of the misses and for limits that no check reports.
      - open: 4,668 hold buffers, 628 pairs on different leaves, 108.7 ps
        of skew on placement estimates (``engine_closure``); sign-off's
        clocks check passes on the extracted engine (``engine_eco``), and
-       the scan-shift run on the final engine is under way
+       scan shift and capture pass on the final netlists (``bist_scan``)
    * - L3
      - The ECO stage's incremental global route ran without the route
        stage's layers, layer reserves and pin access, and its detailed

@@ -84,10 +84,198 @@ Clocks and resets
 =================
 
 ``clk`` runs at 1.0 GHz (10 ns in ``shift``) and ``ring_clk`` at 100 MHz,
-asynchronous to ``clk``. ``rst_n`` must be low for at least 16 ``clk`` cycles
-and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. At power-up, ``rst_n``
-must rise at least 16 ``ring_clk`` cycles after ``ring_rst_n`` is first
-asserted, so that the engines load the reset values of their configuration.
+asynchronous to ``clk``. Both enter on the die's edge and are buffered
+inside the block, so the chip's tree drives one pin each. ``rst_n`` must be
+low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles. At power-up, ``rst_n`` must rise at least 16
+``ring_clk`` cycles after ``ring_rst_n`` is first asserted, so that the
+engines load the reset values of their configuration. ``rst_n`` alone
+resets the core logic of the top and the engines, drops codewords in flight
+and makes the engines reload their configuration copies from the ring
+registers, which keep their values. ``ring_rst_n`` alone resets the ring
+registers of every node and not the core copies.
+
+Inside an engine the registers' mean clock arrival after its ``clk`` pin
+is the insertion delay that its timing views carry (run ``engine_eco``,
+sign-off's figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 359.6 ps
+     - 271.1 ps
+     - 221.7 ps
+   * - ``ring_clk``
+     - 99.4 ps
+     - 73.5 ps
+     - 59.1 ps
+
+The spread of the engine's register clock arrivals is 117.7 ps at SS, and
+its port registers lie within 46.4 ps of their mean. At the top the
+engines' ``clk`` pins are fed by a trunk of their own up the spine, ahead
+of the registers' tree, and a delay line of ten buffers between ``clk``
+and the registers' tree sets the top's registers late by about the
+engines' insertion delay, so that hold into and out of the engines is
+balanced at both corners.The top's own registers sit at a mean of
+566.8 ps after its ``clk`` pin at SS, 428.2 ps at TT and 350.4 ps at FF,
+and its ``ring_clk`` registers at 377.8, 291.2 and 242.8 ps (run
+``top_rebuild``).
+
+Engine budgets
+==============
+
+The engine's SDC gives each ``clk`` port half the period outside, counted
+from the mean arrival at its registers: 500 ps of input delay and 500 ps of
+output delay in ``func`` and ``bist``, 4 ns in ``shift`` and on the ring.
+The ports are registered on both sides, at the engine's ports and at the
+top's load and return registers, so each side has one register-to-pin or
+pin-to-register path within its half. The four engines are placed at R0
+and MY, and the mirrored copies see the same wire lengths from the spine,
+so one set of budgets and one set of views serves both orientations.
+
+``make engine-context`` times the routed top with the engines' views, one
+session per mode and corner, and writes what the top actually leaves each
+engine port, counted from the clock edge at the engine's own ``clk`` pin:
+the latest arrival or requirement at SS and the earliest at FF, the worst
+of the four copies. ``make handoff`` puts the result, as the engine's
+context SDC for each mode (``ldpc_engine_context_MODE.sdc``) and as
+``engine_budgets.csv``, in the engine's folder. Figures of run
+``top_rebuild``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports (``func``)
+     - direction
+     - latest at SS (ps)
+     - earliest at FF (ps)
+   * - ``ld_bist_start`` (1)
+     - input, ``clk``
+     - 509.9
+     - 228.9
+   * - ``ld_data`` (64)
+     - input, ``clk``
+     - 560.6
+     - 218.8
+   * - ``ld_first`` (1)
+     - input, ``clk``
+     - 539.9
+     - 228.9
+   * - ``ld_last`` (1)
+     - input, ``clk``
+     - 517.7
+     - 223.3
+   * - ``ld_soft`` (1)
+     - input, ``clk``
+     - 521.7
+     - 222.4
+   * - ``ld_tag`` (7)
+     - input, ``clk``
+     - 518.6
+     - 219.0
+   * - ``ld_valid`` (1)
+     - input, ``clk``
+     - 509.2
+     - 225.2
+   * - ``ring_in_data`` (16)
+     - input, ``ring_clk``
+     - 420.2
+     - 125.3
+   * - ``ring_in_rst_n`` (1)
+     - input, ``ring_clk``
+     - 536.4
+     - 149.2
+   * - ``ring_in_valid`` (1)
+     - input, ``ring_clk``
+     - 384.5
+     - 132.8
+   * - ``ring_out_data`` (16)
+     - output, ``ring_clk``
+     - 253.6
+     - -89.8
+   * - ``ring_out_rst_n`` (1)
+     - output, ``ring_clk``
+     - 215.9
+     - -55.4
+   * - ``ring_out_valid`` (1)
+     - output, ``ring_clk``
+     - 214.2
+     - -61.6
+   * - ``rst_n`` (1)
+     - input, ``clk``
+     - 512.9
+     - 227.0
+   * - ``rt_bist_done`` (1)
+     - output, ``clk``
+     - -200.0
+     - 218.9
+   * - ``rt_bist_fail`` (1)
+     - output, ``clk``
+     - -176.1
+     - 191.6
+   * - ``rt_credit`` (1)
+     - input, ``clk``
+     - 519.1
+     - 224.7
+   * - ``rt_data`` (64)
+     - output, ``clk``
+     - -83.6
+     - 188.7
+   * - ``rt_idle`` (1)
+     - output, ``clk``
+     - -201.8
+     - 216.0
+   * - ``rt_last`` (1)
+     - output, ``clk``
+     - -161.5
+     - 212.2
+   * - ``rt_status`` (16)
+     - output, ``clk``
+     - -137.8
+     - 201.0
+   * - ``rt_valid`` (1)
+     - output, ``clk``
+     - -245.0
+     - 228.4
+   * - ``scan_in`` (7)
+     - input, ``clk``
+     - 1129.1
+     - 717.8
+   * - ``scan_out`` (7)
+     - output, ``clk``
+     - -117.1
+     - 167.3
+
+An input's figure is its arrival after the engine's clock edge, and an
+output's latest figure is the part of the period that the top needs after
+the pin, so a negative one means the top captures more than a period after
+the engine's edge. Against the engine's own budgets (500 ps from a mean
+register arrival of 359.6 ps at SS, so 859.6 ps after the pin edge) the
+latest core input, ``ld_data`` at 560.6 ps, leaves about 300 ps. The top's
+registers run behind the engines' by the delay line, so their inputs
+arrive no earlier than 218.8 ps after the engine's edge at FF, and the
+outputs must hold for up to 228.4 ps. ``scan_in`` and ``scan_out`` are
+timed in ``func`` only because the chains stay connected; 16 pins, the
+test controls and the engine ID straps, have no path in this mode.
+
+
+Ring programming and BIST
+=========================
+
+After both resets the controller reads each node's ID register (the top is
+node 0, the engines nodes 4 to 7), writes the configuration registers it
+needs, and starts BIST by writing bit 0 of the top's ``CONTROL``. It then
+reads ``BIST_STATUS`` until bit 8 (all done) is set; bits 0 to 3 show each
+engine done, and bit 5 shows a failure. Each engine's ``BIST_RESULT``
+gives its done and fail bits and the index of the first failing memory.
+The march of all 108 memories takes 5,580 ``clk`` cycles from the start
+write to all done, against 6,000 (the sign-off bench and ``make bist-sim``
+on the final netlists, runs ``engine_eco`` and ``bist_scan``).
 
 Test
 ====
@@ -96,12 +284,20 @@ Test
 through a segment of top flops and then through engine chain ``k mod 7`` of
 ``u_engine_sw`` (chains 0 to 6), ``u_engine_nw`` (7 to 13), ``u_engine_se``
 (14 to 20) or ``u_engine_ne`` (21 to 27), and ends on a top flop near its
-scan output. The chains are stitched by the flow after placement, and each
-holds 1,371 flops: 157 or 158 top flops, 1,212 or 1,213 engine flops and
-one tail flop. The engines' read capture registers (1,664 in each engine)
-are plain flops, off the chains; the march test reads every word through
-them. BIST is started and read through the ring, as the interface
-describes.
+scan output. The chains are stitched by the flow after placement. In the
+routed top of run ``top_rebuild`` they hold 1,383 to 1,385 flops, 38,772 in
+all: 156 to 158 top flops, 1,225 or 1,226 engine flops and one tail flop.
+A lockup latch stands where a chain enters an engine and where it changes
+clock. The engines' read capture registers (1,664 in each engine) are plain
+flops, off the chains; the march test reads every word through them.
+
+Power and IR drop
+=================
+
+Each engine draws 253.6 mW in ``func`` over the sign-off workload, 229.8 mW
+of it in its memories (sign-off's power figure, run ``engine_eco``), all on
+the single ``VDD`` and ``VSS`` rails. The block draws 1,024.5 mW in ``func`` over the same workload, 1,014.5 mW of it in the four engines (run ``top_rebuild``). Sign-off's static IR drop
+is 0.27% of the supply inside an engine. At the top, with the engines' currents spread over their supply pin pieces and one bump of each rail every 40 um, it is 0.47% (3.3 mV), inside the top's 2.4% share (run ``top_rebuild``). Power and drop in ``bist`` (``make ir-bist``) have not been measured on these databases.
 
 Known limits
 ============

@@ -118,12 +118,17 @@ the top's rebuild::
      - pass
 
 The rtl check's Yosys run was ended by the kernel's out-of-memory killer
-(exit -9) in both whole runs, each time beside another run.
+(exit -9) in both whole runs, each time beside another run. Run alone on
+the machine afterwards (``signoff run --only rtl``), it grew by about 2 GB
+every 20 s and was killed at 48.07 GB resident after 9 minutes, so its
+pending row is now a 'tool:' row.
+
+.. image:: pictures/engine_eco.png
+   :width: 480
 
 Not run or not checked
 ======================
 
-- The rtl check alone on the machine.
 - The incremental reroute with the extraction moved out of the session.
 - Hold within 5 ps at ``fast_update_group[4]_reg/SI`` (4.9 ps) and at the
   memory read enable (0.5 ps after its tap swap) is below the 4 to 6 ps

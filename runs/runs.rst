@@ -229,3 +229,31 @@ total. A dash is a figure that the run did not measure.
      - -
      - -
      - sign-off IR 0.68%
+   * - ``engine_eco``
+     - engine
+     - ECO (threshold swaps), fill, GDS, whole sign-off run
+     - +16.8 (sign-off)
+     - 0.0
+     - +0.55 (sign-off)
+     - 0
+     - sign-off DRC, LVS and routing pass
+     - 36,961 die
+   * - ``top_rebuild``
+     - top
+     - rebuilt from placement against the final engine views, detailed
+       route, ECO, fill, GDS, whole sign-off run
+     - -10.0 (sign-off, two scan paths); +89.1 at the final stage
+     - -15.4 (sign-off)
+     - +5.4 (sign-off)
+     - 0
+     - 0 (router), sign-off DRC and LVS pass
+     - 174,220 die
+   * - ``bist_scan``
+     - both
+     - BIST march and scan shift and capture on the final netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -103,7 +103,7 @@ unit-cells:
 PIN_ORDER_ENGINE_DEF ?= build/engine/final.def
 PIN_ORDER_TOP_DEF ?= build/top/final.def
 PIN_ORDER_DIR ?= doc/pins
-PIN_ORDER_RUN ?= engine_floorplan_route
+PIN_ORDER_RUN ?= top_rebuild
 
 pin-order:
 	@mkdir -p $(PIN_ORDER_DIR)
@@ -116,11 +116,12 @@ pin-order:
 # The engines' port budgets as the routed top times them, one session for
 # each mode and corner, and the engine's context SDC for each mode.
 CONTEXT_DIR ?= $(METRICS_DIR)
+CONTEXT_TOP ?= build/top
 .PHONY: engine-context
 engine-context:
 	@mkdir -p $(CONTEXT_DIR)
 	for mode in func bist shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner CONTEXT_DB=build/top/final.odb CONTEXT_SPEF=build/top/final.spef \
+	  MODE=$$mode CORNER=$$corner CONTEXT_DB=$(CONTEXT_TOP)/final.odb CONTEXT_SPEF=$(CONTEXT_TOP)/final.spef \
 	  BLOCK_LIBS="$(BLOCK_LIBS_top)" CONTEXT_REPORT=$(CONTEXT_DIR)/engine_context_$${mode}_$$corner.txt \
 	  $(OPENROAD) flow/metrics/engine_context.tcl > $(CONTEXT_DIR)/engine_context_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(CONTEXT_DIR)/engine_context_$${mode}_$$corner.log; exit 1; }; \

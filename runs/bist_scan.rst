@@ -1,0 +1,88 @@
+==========================================
+BIST and scan on the final netlists
+==========================================
+
+These runs simulate the final netlists of runs ``engine_eco`` (engine) and
+``top_rebuild`` (top), written by the flow at commit 5867f77 from the RTL
+of commit 492ac84. The full logs come from ``make bist-sim`` and ``make
+scan-sim`` in ``build/bist`` and ``build/scan``.
+
+BIST
+====
+
+``make bist-sim`` (``tests/bist``, 653 s, most of it the Verilator build)
+starts the march of all 108 memories through the ring, polls
+``BIST_STATUS`` until the done bit shows, and reads back every engine's
+``BIST_RESULT``. The second run sticks bit 17 of ``g_post[5]`` in
+``u_engine_nw`` at 1 through the memory model's plusargs and must find
+exactly that engine and memory::
+
+    == clean run
+    BIST start to all done: 5580 clk cycles, limit 6000
+    read  node 0 address 2 BIST_STATUS 010f, expected 010f
+    read  node 4 address 2 BIST_RESULT 0001, expected 0001   (and nodes 5 to 7)
+    BIST READBACK PASS
+    == fault run
+    planted fault: engine 1 (u_engine_nw) memory 5
+    BIST start to all done: 5580 clk cycles, limit 6000
+    read  node 0 address 2 BIST_STATUS 012f, expected 012f
+    read  node 5 address 2 BIST_RESULT 0017, expected 0017
+    BIST READBACK PASS
+    BIST SIM PASS
+
+``0017`` is memory 5, failed and done. The check was seen to fail on the
+snapshot netlists of run ``engine_closure``: with the fault in memory 5
+and the run told to expect memory 6 it read ``0017, expected 001b`` and
+``BIST READBACK FAIL``, and with one read-data bit of ``g_msg[2]`` cut in
+a copy of the engine netlist every engine reported memory 20. The
+simulation is two-state with the cells' delays left out, so it checks
+function, not timing. Icarus, four-state with the kit's models, gave the
+same 5,580 cycles on the clean run in 1,068 s.
+
+Scan
+====
+
+``make scan-sim SCAN_CAPTURE=1`` shifts 256 bits through every chain
+twice, with ``ring_clk`` 2.5 ns late and early, and then loads each chain
+with a random pattern, gives one capture edge with ``scan_en`` low and
+``test_mode`` high, and compares what shifts out with the synthesized
+netlist's response, flop by flop. Bits that the synthesized netlist leaves
+unknown are counted, not compared; they are fed by the memories' capture
+registers, which are off the chains (review finding L4).
+
+Engine, ``build/engine/final.odb`` (512 s)::
+
+    7 chains, 8581 flops, shortest 1225, longest 1226
+    LIMIT PASS: no chain over 1400 flops
+    == shift with ring_late      7 of 7 PASS
+    == shift with ring_early     7 of 7 PASS
+    == capture
+    chain 0 length 1226 known 662 unknown 564 PASS
+    chain 1 length 1226 known 1215 unknown 11 PASS
+    chain 2 length 1226 known 1170 unknown 56 PASS
+    chain 3 length 1225 known 1165 unknown 60 PASS
+    chain 4 length 1226 known 1183 unknown 43 PASS
+    chain 5 length 1226 known 916 unknown 310 PASS
+    chain 6 length 1226 known 570 unknown 656 PASS
+    SCAN SIM PASS
+
+The compare was seen to fail with one gate changed (``_125035_``, NOR2 to
+OR2, ahead of ``bist_fail_reg``) in a copy of the engine netlist of run
+``engine_closure``: ``chain 3 ... FAIL 1 bits wrong, first bist_fail_reg``.
+
+Top with the four engine netlists, ``build/top/final.odb`` and
+``build/engine/final.odb`` (2,483 s, the three simulations side by side)::
+
+    28 chains, 38772 flops, shortest 1383, longest 1385
+    LIMIT PASS: no chain over 1400 flops
+    == shift with ring_late      28 passed, 0 failed
+    == shift with ring_early     28 passed, 0 failed
+    == capture
+    28 passed, 0 failed, 35188 bits compared, 3584 unknown in the reference
+    SCAN CAPTURE PASS
+    SCAN SIM PASS
+
+The unknown bits per chain run from 10 (chain 22) to 652 (chain 6); the
+chains through each engine's posterior-memory write registers carry the
+most. The capture edge has ``ring_clk`` in phase with ``clk``; the runs
+with ``ring_clk`` 2.5 ns late and early are shift only.
