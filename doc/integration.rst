@@ -29,6 +29,9 @@ with one folder for each design (``ldpc_engine`` and ``ldpc_decoder``):
      - extracted parasitics
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_bist.sdc``
      - constraints of each mode
+   * - ``ldpc_engine_context_MODE.sdc``, ``engine_budgets.csv``
+     - the engine's port budgets as the routed top times them (engine
+       folder only, see Engine budgets)
 
 ``MANIFEST.tsv`` in the folder gives the size and SHA-256 of every file, and
 ``README.txt`` repeats the notes below.

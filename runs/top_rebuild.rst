@@ -155,9 +155,12 @@ both levels (about 13 minutes a session beside the sign-off run):
    * - ``bist`` SS, setup and hold
      - +16.8 ps, +30.0 ps
      - -67.3 ps (the same 13 scan paths), +71.3 ps
-
-The sessions ``bist`` at FF and ``shift`` at SS had not finished when this
-record was written.
+   * - ``bist`` FF, hold
+     - +0.5 ps
+     - +19.5 ps
+   * - ``shift`` SS, setup and hold
+     - +690.7 ps, +28.6 ps
+     - +4,399.1 ps, +71.3 ps
 The boundary's setup misses are the sign-off run's two scan paths and
 eleven like them into other engines, which the top's view-based timing
 reads with more margin. The worst hold inside the engines, +0.5 ps, is the
