@@ -161,6 +161,7 @@ both levels (about 13 minutes a session beside the sign-off run):
    * - ``shift`` SS, setup and hold
      - +690.7 ps, +28.6 ps
      - +4,399.1 ps, +71.3 ps
+
 The boundary's setup misses are the sign-off run's two scan paths and
 eleven like them into other engines, which the top's view-based timing
 reads with more margin. The worst hold inside the engines, +0.5 ps, is the
