@@ -270,9 +270,10 @@ for {set round 0} {$round < 3} {incr round} {
     puts "  [get_full_name $endpoint] [format %.1f $slack] ps: [expr {$swapped ? {swapped} : {not mended}}]"
   }
 }
-# The timer's figures after replace_cell are not kept: in this session they
-# read setup -654 ps where a fresh session on the written database read
-# +16.8 ps. The final stage extracts and reports afresh.
+# The timer's figures after replace_cell are not kept: in a session that
+# had extracted the database itself they read setup -654 ps where a fresh
+# session on the written database read +16.8 ps. The final stage extracts
+# and reports afresh.
 puts "hold swaps: $hold_swaps data-path cells, $tap_swaps memory clock taps"
 check_placement -verbose
 

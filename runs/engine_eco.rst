@@ -52,10 +52,11 @@ times the routed engine at SS and FF on the child session's SPEF and:
   flavor slower while the path keeps 30 ps of setup, or a memory's clock
   tap one flavor faster where the path is already all R.
 
-The timer's figures after ``replace_cell`` in that session are wrong
-(setup read -654 ps where a fresh session on the written database read
-+16.8 ps), so the stage reports nothing after its swaps and the final
-stage reports afresh. From ``build/engine/eco.log``::
+The timer's figures after ``replace_cell`` were wrong in the session that
+had extracted the database itself (setup read -654 ps where a fresh
+session on the written database read +16.8 ps); whether they are right
+with the SPEF read from the child session was not checked, so the stage
+reports nothing after its swaps and the final stage reports afresh. From ``build/engine/eco.log``::
 
     slew swaps: 13
     pins over 320 ps after the swaps: 14
