@@ -312,6 +312,7 @@ signoff:
 	$(MAKE) LEVEL=engine scan-sim SCAN_CAPTURE=1 SCAN_DB=build/engine/final.odb || failed="$$failed engine-scan"; \
 	$(MAKE) LEVEL=top scan-sim SCAN_CAPTURE=1 SCAN_DB=build/top/final.odb ENGINE_DB=build/engine/final.odb || failed="$$failed top-scan"; \
 	$(MAKE) bist-sim || failed="$$failed bist"; \
+	$(MAKE) scan-in-proof || failed="$$failed scan-in-proof"; \
 	$(MAKE) four-state || failed="$$failed four-state"; \
 	$(MAKE) LEVEL=engine metrics METRICS_STAGE=final || failed="$$failed engine-metrics"; \
 	$(MAKE) LEVEL=top metrics METRICS_STAGE=final || failed="$$failed top-metrics"; \
@@ -329,6 +330,7 @@ ci:
 ci-verify:
 	python3 model/test_model.py
 	$(MAKE) four-state
+	$(MAKE) scan-in-proof-selftest
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/engine
 	signoff run signoff/ldpc_decoder.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top
 

@@ -157,6 +157,27 @@ proc sweep_constant_drivers {block} {
   return $removed
 }
 
+# A synchronizer's first stage must feed only its second stage. Inside a
+# chain its output reaches the next flop's SI, which scan_en shuts off, but
+# at a segment's end it would reach a lockup latch, an engine's scan input
+# or a scan output directly. The last flop of a segment that is not a first
+# stage therefore moves to the end.
+proc first_stage {inst} {
+  return [regexp {(stage1_reg|stage_one_reg)$} [$inst getName]]
+}
+
+proc end_off_first_stage {order} {
+  if {![llength $order] || ![first_stage [lindex $order end]]} {
+    return $order
+  }
+  for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+    if {![first_stage [lindex $order $i]]} {
+      return [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+    }
+  }
+  error "a chain segment of [llength $order] flops holds only synchronizer first stages"
+}
+
 # A latch open while its clock is low, placed at the flop before it, holds
 # the shifted bit for the half cycle that the next clock's skew may need.
 proc lockup_latch {block name clock previous neighbour} {
@@ -257,7 +278,7 @@ proc stitch_chains {block chain_count} {
     }
     set previous [port_net $block "scan_in\[$k\]"]
     if {$k == $ring_chain && [llength $ring]} {
-      foreach inst [u_order $ring] {
+      foreach inst [end_off_first_stage [u_order $ring]] {
         connect_scan_input $inst $previous
         set previous [output_net $block $inst QN]
       }
@@ -393,14 +414,14 @@ proc stitch_top_chains {block engines chains_per_engine} {
       set previous [port_net $block "scan_in\[$k\]"]
       set length 0
       if {$k == 0 && [llength $ring]} {
-        foreach inst [u_order $ring] {
+        foreach inst [end_off_first_stage [u_order $ring]] {
           connect_scan_input $inst $previous
           set previous [output_net $block $inst QN]
         }
         set previous [lockup_latch $block "scan_lockup_ring" ring_clk $previous [lindex $ring end]]
         incr length [llength $ring]
       }
-      set segment [u_order [lindex $stripes $j]]
+      set segment [end_off_first_stage [u_order [lindex $stripes $j]]]
       foreach inst $segment {
         connect_scan_input $inst $previous
         set previous [output_net $block $inst QN]

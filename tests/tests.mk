@@ -1,4 +1,19 @@
-.PHONY: scan-sim four-state bist-sim
+.PHONY: scan-sim four-state bist-sim scan-in-proof scan-in-proof-selftest
+
+# SCAN INPUT PROOF
+# The proof behind the top's setup exception on its core lockup latches in
+# func and bist: on the final netlists, the latches reach only the engines'
+# scan inputs, and those reach only scan flops' SI pins whose SE is scan_en.
+# The self-test shows it failing on broken copies of a small fixture.
+PROOF_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib build/engine/ldpc_engine_SS.lib
+scan-in-proof: build/engine/final.v build/top/final.v build/engine/ldpc_engine_SS.lib
+	python3 tests/scan/scan_in_proof.py --engine build/engine/final.v --top build/top/final.v \
+	  --lib $(PROOF_LIBS) > build/top/scan_in_proof.log 2>&1 || { cat build/top/scan_in_proof.log; exit 1; }
+	tail -3 build/top/scan_in_proof.log
+
+scan-in-proof-selftest:
+	tests/scan/scan_in_proof_selftest.sh
 
 # SCAN SHIFT SIMULATION
 # SCAN_DB names the level's database, ENGINE_DB the engine database whose

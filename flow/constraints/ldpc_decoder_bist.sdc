@@ -123,4 +123,15 @@ if {[llength $ring_lockups]} {
 if {[llength $core_lockups]} {
   set_max_delay 10000 -ignore_clock_latency -from $core_lockups -to [get_clocks ring_clk]
   set_false_path -hold -from $core_lockups -to [get_clocks ring_clk]
+  # The core lockups' paths to clk are inside one clock: each latch opens
+  # on the falling edge and feeds one engine scan input, a half-cycle path
+  # that the top's later clock (about 150 ps behind the engines' registers,
+  # from the delay line that balances hold across the boundary) misses by
+  # up to 10 ps. With scan_en at 0 it carries nothing: the latches reach
+  # only the engines' scan_in pins, the engines' scan_en is this port, and
+  # each engine scan input reaches only scan flops' SI pins, whose SE is the
+  # engine's scan_en. tests/scan/scan_in_proof.py proves this on the final
+  # netlists (make scan-in-proof). Setup is cut here; hold stays timed, and
+  # the shift mode times both.
+  set_false_path -setup -from $core_lockups -to [get_clocks clk]
 }
