@@ -313,11 +313,14 @@ causes of the misses and for limits that no check reports.
        incremental route. With them its route still took every net for new
        (4,598,772 violations, then a crash). The cause was the extraction in
        the same session, which rewrites the routed wires' encoding; the ECO
-       now extracts in a child session. Until the reroute is tried again,
-       the ECO changes threshold flavors only, with no reroute.
-     - ``engine_eco``
-     - open: the reroute with the child-session extraction has not run;
-       the threshold-swap ECO passed DRC, LVS, slack and clocks
+       now extracts in a child session. It swaps threshold flavors first,
+       and splits a net whose slew its wire binds, rerouting only the nets
+       of new or moved cells.
+     - ``engine_eco``, ``engine_slew``
+     - closed: with the child-session extraction the incremental reroute
+       of the split net routed to 0 violations in six rounds, and the
+       engine's whole run passes DRC, LVS, routing and electrical
+       (``engine_slew``)
    * - L4
      - Scan capture loads the plain capture registers from the memories,
        whose words the patterns do not set, so 3,466 cells fed only by

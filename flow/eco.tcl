@@ -24,12 +24,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # THRESHOLD SWAPS
-# The ECO changes only the threshold flavor of placed cells, which keeps
-# every footprint and pin, so the routing stands as it is. Rerouting the
-# engine after new buffers failed twice, in sessions that had extracted
+# Most of the ECO changes only the threshold flavor of placed cells, which
+# keeps every footprint and pin, so the routing stands as it is. Rerouting
+# the engine after new buffers failed twice, in sessions that had extracted
 # the database first (3,981,640 violations in run engine_floorplan_route,
 # 4,598,772 and a crash at the end of its first round in run
-# engine_closure).
+# engine_closure); only the wire-bound slew nets below are rerouted.
 proc flavor_of {master_name} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavor]} {
     return $flavor
@@ -270,6 +270,115 @@ for {set round 0} {$round < 3} {incr round} {
     puts "  [get_full_name $endpoint] [format %.1f $slack] ps: [expr {$swapped ? {swapped} : {not mended}}]"
   }
 }
+# WIRE-BOUND SLEW
+# A net whose loads stay over the slew limit after the swaps is bound by
+# its wire, not by its driver: the engine's net11494 (40 loads over 26 by
+# 16 um) read 329.6 ps behind a BUFx5 in SLVT and still 308 ps behind a
+# BUFx16f on sign-off's parasitics (run engine_eco). The half of its loads
+# farthest from the driver gets a buffer of its own at their centre. The
+# buffer is legalized with every other cell locked, and only the nets of
+# new or moved cells lose their wires and are routed again, from guides of
+# an incremental global route with the route stage's layers, reserves and
+# pin access. Without such a net the routing is not touched.
+proc load_center {pin} {
+  set box [[db_inst $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set wire_bound {}
+foreach name [slew_violators] {
+  set net [get_nets -of_objects [get_pins $name]]
+  dict set wire_bound [get_full_name $net] $net
+}
+puts "wire-bound nets over 320 ps: [dict size $wire_bound]"
+set block [ord::get_db_block]
+if {[dict size $wire_bound]} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route_layers
+  pin_access
+  global_route -start_incremental
+
+  set split 0
+  dict for {name net} $wire_bound {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    lassign [load_center $driver] driver_x driver_y
+    set by_distance {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [load_center $load] x y
+      lappend by_distance [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set by_distance [lsort -integer -index 1 $by_distance]
+    set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      incr sum_x [lindex $entry 2]
+      incr sum_y [lindex $entry 3]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+    set buffer [insert_buffer -net $name -load_pins [lmap entry $far {lindex $entry 0}] \
+      -buffer_cell BUFx4f_ASAP7_75t_SL -location $location \
+      -buffer_name eco_slew_$split -net_name eco_slew_${split}_net]
+    puts "  $name: [llength $far] of [llength $by_distance] loads to [get_full_name $buffer] at $location um"
+    incr split
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets rerouted: [dict size $touched] ([join [dict keys $touched] {, }])"
+  global_route -end_incremental -allow_congestion
+
+  # A pin without an access point (DRT-1231) stops the router even on nets
+  # that the ECO did not touch. The fallback then routes every net again
+  # from the guides, about as long as the first detailed route.
+  if {[catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt \
+      -droute_end_iter $::env(ROUTE_ROUNDS) -verbose 1} message]} {
+    puts "ECO reroute stopped: $message"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt \
+      -droute_end_iter $::env(ROUTE_ROUNDS) -verbose 1
+  }
+  check_antennas -report_file $::env(OUT_DIR)/eco_antennas.rpt
+  global_connect
+}
+
 # The timer's figures after replace_cell are not kept: in a session that
 # had extracted the database itself they read setup -654 ps where a fresh
 # session on the written database read +16.8 ps. The final stage extracts
