@@ -608,6 +608,13 @@ Crossings between ``ring_clk`` and ``clk`` go only through two-flop
 synchronizers or handshakes qualified by one. Each has a
 ``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold``.
 
+One exception lies inside ``clk``. In ``func`` and ``bist`` the top's core
+lockup latches, which open on the falling edge and feed only the engines'
+``scan_in`` pins, have their setup to ``clk`` cut: with ``scan_en`` at 0
+each engine scan input reaches only scan flops' SI pins, which the flop
+then ignores. The structural proof runs on the final netlists (``make
+scan-in-proof``), and ``shift`` times the same paths at 100 MHz.
+
 Resets
 ======
 

@@ -279,7 +279,8 @@ for {set round 0} {$round < 3} {incr round} {
 # buffer is legalized with every other cell locked, and only the nets of
 # new or moved cells lose their wires and are routed again, from guides of
 # an incremental global route with the route stage's layers, reserves and
-# pin access. Without such a net the routing is not touched.
+# pin access. Hold buffers (below) take the same way. Without either the
+# routing is not touched.
 proc load_center {pin} {
   set box [[db_inst $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -291,8 +292,25 @@ foreach name [slew_violators] {
   dict set wire_bound [get_full_name $net] $net
 }
 puts "wire-bound nets over 320 ps: [dict size $wire_bound]"
+
+# HOLD BY DELAY
+# An endpoint still under 0 ps of hold once its path is all R, or whose
+# path has no cell to slow, gets a BUFx2 in R ahead of its pin, if its
+# setup keeps the reserve and one buffer's delay. The top's rebuild left
+# one such scan input at -2.7 ps at FF, between two neighbours of a chain
+# whose clocks differ by 83 ps (run top_lockups).
+set hold_inserts {}
+dict for {endpoint miss} [hold_misses 0] {
+  set pin [get_pins [get_full_name $endpoint]]
+  set setup [get_property $pin slack_max]
+  if {$setup ne "" && $setup >= $setup_reserve + 30} {
+    lappend hold_inserts [get_full_name $pin]
+  }
+  puts "hold under 0 ps after the swaps: [get_full_name $pin] [format %.1f [lindex $miss 0]] ps, setup [expr {$setup eq {} ? {untimed} : [format %.1f $setup]}] ps"
+}
+
 set block [ord::get_db_block]
-if {[dict size $wire_bound]} {
+if {[dict size $wire_bound] || [llength $hold_inserts]} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -325,6 +343,17 @@ if {[dict size $wire_bound]} {
       -buffer_name eco_slew_$split -net_name eco_slew_${split}_net]
     puts "  $name: [llength $far] of [llength $by_distance] loads to [get_full_name $buffer] at $location um"
     incr split
+  }
+  set delayed 0
+  foreach name $hold_inserts {
+    set pin [get_pins $name]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [load_center $pin] x y
+    set buffer [insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -buffer_cell BUFx2_ASAP7_75t_R -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$delayed -net_name eco_hold_${delayed}_net]
+    puts "  hold buffer [get_full_name $buffer] ahead of $name"
+    incr delayed
   }
 
   set locked {}
