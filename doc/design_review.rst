@@ -341,3 +341,34 @@ causes of the misses and for limits that no check reports.
        a CRC over the decoded data, in the controller.
      - reference model (``model/miscorrection.py``)
      - measured in the model only
+   * - L6
+     - ``make signoff`` has never run in one piece: every run so far ran
+       its steps one by one, so a new user's first build is untried.
+     - serious
+     - None yet. The run needs a clean checkout with ``build/`` on a new,
+       empty cache folder, its wall time and peak memory recorded, and
+       the engine's detailed route and rtl check kept apart.
+     - ``make signoff`` from a clean checkout
+     - open: not run
+   * - L7
+     - The top's scan stitch ended the ring chain on a synchronizer's
+       first stage, which then fed a lockup latch directly; the earlier
+       placements had happened to avoid it.
+     - serious
+     - The stitcher ends each segment on its last flop that is not a
+       first stage.
+     - sign-off's crossings check on the rebuilt top
+     - closed: crossings passes in the top's whole run (``top_lockups``)
+   * - L8
+     - Setup in ``func`` and ``bist`` timed the half-cycle scan paths from
+       the top's core lockup latches into the engines (-10.0 ps at the
+       top, -67.3 ps flat), which carry nothing with ``scan_en`` at 0.
+     - minor
+     - ``set_false_path -setup`` from those latches to ``clk`` in
+       ``func`` and ``bist``, with its structural proof on the final
+       netlists and a self-test that fails it on broken copies.
+     - ``make scan-in-proof``, ``make scan-in-proof-selftest``, flat
+       timing
+     - closed: the proof passes on the final netlists, setup passes at the
+       top (+70.9 ps), and flat timing is met in every mode at both
+       corners (``top_lockups``)

@@ -99,8 +99,8 @@ registers, which keep their values. ``ring_rst_n`` alone resets the ring
 registers of every node and not the core copies.
 
 Inside an engine the registers' mean clock arrival after its ``clk`` pin
-is the insertion delay that its timing views carry (run ``engine_eco``,
-sign-off's figures):
+is the insertion delay that its timing views carry (runs ``engine_eco``
+and ``engine_slew``, sign-off's figures, equal in both):
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +124,10 @@ engines' ``clk`` pins are fed by a trunk of their own up the spine, ahead
 of the registers' tree, and a delay line of ten buffers between ``clk``
 and the registers' tree sets the top's registers late by about the
 engines' insertion delay, so that hold into and out of the engines is
-balanced at both corners.The top's own registers sit at a mean of
-566.8 ps after its ``clk`` pin at SS, 428.2 ps at TT and 350.4 ps at FF,
-and its ``ring_clk`` registers at 377.8, 291.2 and 242.8 ps (run
-``top_rebuild``).
+balanced at both corners. The top's own port registers sit at a mean of
+567.4 ps after its ``clk`` pin at SS, 428.8 ps at TT and 350.9 ps at FF,
+and its ``ring_clk`` port registers at 377.9, 291.4 and 242.9 ps (run
+``top_lockups``, sign-off's figures).
 
 Engine budgets
 ==============
@@ -148,7 +148,7 @@ the latest arrival or requirement at SS and the earliest at FF, the worst
 of the four copies. ``make handoff`` puts the result, as the engine's
 context SDC for each mode (``ldpc_engine_context_MODE.sdc``) and as
 ``engine_budgets.csv``, in the engine's folder. Figures of run
-``top_rebuild``:
+``top_lockups`` (``make handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -159,112 +159,116 @@ context SDC for each mode (``ldpc_engine_context_MODE.sdc``) and as
      - earliest at FF (ps)
    * - ``ld_bist_start`` (1)
      - input, ``clk``
-     - 509.9
-     - 228.9
+     - 496.1
+     - 218.1
    * - ``ld_data`` (64)
      - input, ``clk``
-     - 560.6
-     - 218.8
+     - 558.3
+     - 210.9
    * - ``ld_first`` (1)
      - input, ``clk``
-     - 539.9
-     - 228.9
+     - 525.7
+     - 222.8
    * - ``ld_last`` (1)
      - input, ``clk``
-     - 517.7
-     - 223.3
+     - 508.3
+     - 215.2
    * - ``ld_soft`` (1)
      - input, ``clk``
-     - 521.7
-     - 222.4
+     - 512.4
+     - 214.4
    * - ``ld_tag`` (7)
      - input, ``clk``
-     - 518.6
-     - 219.0
+     - 509.5
+     - 210.9
    * - ``ld_valid`` (1)
      - input, ``clk``
-     - 509.2
-     - 225.2
+     - 499.8
+     - 214.4
    * - ``ring_in_data`` (16)
      - input, ``ring_clk``
-     - 420.2
-     - 125.3
+     - 420.7
+     - 125.4
    * - ``ring_in_rst_n`` (1)
      - input, ``ring_clk``
-     - 536.4
-     - 149.2
+     - 527.4
+     - 149.0
    * - ``ring_in_valid`` (1)
      - input, ``ring_clk``
-     - 384.5
-     - 132.8
+     - 387.3
+     - 132.6
    * - ``ring_out_data`` (16)
      - output, ``ring_clk``
-     - 253.6
-     - -89.8
+     - 251.1
+     - -88.1
    * - ``ring_out_rst_n`` (1)
      - output, ``ring_clk``
-     - 215.9
-     - -55.4
+     - 206.8
+     - -49.6
    * - ``ring_out_valid`` (1)
      - output, ``ring_clk``
-     - 214.2
-     - -61.6
+     - 216.8
+     - -63.2
    * - ``rst_n`` (1)
      - input, ``clk``
-     - 512.9
-     - 227.0
+     - 503.5
+     - 216.2
    * - ``rt_bist_done`` (1)
      - output, ``clk``
-     - -200.0
-     - 218.9
+     - -183.6
+     - 213.6
    * - ``rt_bist_fail`` (1)
      - output, ``clk``
-     - -176.1
-     - 191.6
+     - -163.8
+     - 182.6
    * - ``rt_credit`` (1)
      - input, ``clk``
-     - 519.1
-     - 224.7
+     - 510.6
+     - 213.9
    * - ``rt_data`` (64)
      - output, ``clk``
-     - -83.6
-     - 188.7
+     - -90.8
+     - 181.2
    * - ``rt_idle`` (1)
      - output, ``clk``
-     - -201.8
-     - 216.0
+     - -193.2
+     - 205.4
    * - ``rt_last`` (1)
      - output, ``clk``
-     - -161.5
-     - 212.2
+     - -154.4
+     - 208.7
    * - ``rt_status`` (16)
      - output, ``clk``
-     - -137.8
-     - 201.0
+     - -129.9
+     - 197.2
    * - ``rt_valid`` (1)
      - output, ``clk``
-     - -245.0
-     - 228.4
+     - -232.2
+     - 217.5
    * - ``scan_in`` (7)
      - input, ``clk``
-     - 1129.1
-     - 717.8
+     - 1118.8
+     - 709.9
    * - ``scan_out`` (7)
      - output, ``clk``
-     - -117.1
-     - 167.3
+     - -103.6
+     - 155.5
 
 An input's figure is its arrival after the engine's clock edge, and an
 output's latest figure is the part of the period that the top needs after
 the pin, so a negative one means the top captures more than a period after
 the engine's edge. Against the engine's own budgets (500 ps from a mean
 register arrival of 359.6 ps at SS, so 859.6 ps after the pin edge) the
-latest core input, ``ld_data`` at 560.6 ps, leaves about 300 ps. The top's
+latest core input, ``ld_data`` at 558.3 ps, leaves about 301 ps. The top's
 registers run behind the engines' by the delay line, so their inputs
-arrive no earlier than 218.8 ps after the engine's edge at FF, and the
-outputs must hold for up to 228.4 ps. ``scan_in`` and ``scan_out`` are
-timed in ``func`` only because the chains stay connected; 16 pins, the
-test controls and the engine ID straps, have no path in this mode.
+arrive no earlier than 210.9 ps after the engine's edge at FF, and the
+outputs must hold for up to 217.5 ps. ``scan_in`` and ``scan_out``
+carry nothing in this mode; they are listed because the chains stay
+connected, and the top's SDC cuts setup from its lockup latches into
+``scan_in`` in ``func`` and ``bist`` (see the specification, Clocks and
+modes). 16
+pins, the test controls and the engine ID straps, have no path in this
+mode.
 
 
 Ring programming and BIST
@@ -278,7 +282,8 @@ engine done, and bit 5 shows a failure. Each engine's ``BIST_RESULT``
 gives its done and fail bits and the index of the first failing memory.
 The march of all 108 memories takes 5,580 ``clk`` cycles from the start
 write to all done, against 6,000 (the sign-off bench and ``make bist-sim``
-on the final netlists, runs ``engine_eco`` and ``bist_scan``).
+on the final netlists, runs ``engine_slew``, ``top_lockups`` and
+``bist_scan``).
 
 Test
 ====
@@ -287,8 +292,9 @@ Test
 through a segment of top flops and then through engine chain ``k mod 7`` of
 ``u_engine_sw`` (chains 0 to 6), ``u_engine_nw`` (7 to 13), ``u_engine_se``
 (14 to 20) or ``u_engine_ne`` (21 to 27), and ends on a top flop near its
-scan output. The chains are stitched by the flow after placement. In the
-routed top of run ``top_rebuild`` they hold 1,383 to 1,385 flops, 38,772 in
+scan output. The chains are stitched by the flow after placement, and no
+chain segment ends on a synchronizer's first stage. In the routed top of
+run ``top_lockups`` they hold 1,383 to 1,385 flops, 38,772 in
 all: 156 to 158 top flops, 1,225 or 1,226 engine flops and one tail flop.
 A lockup latch stands where a chain enters an engine and where it changes
 clock. The engines' read capture registers (1,664 in each engine) are plain
@@ -298,9 +304,15 @@ Power and IR drop
 =================
 
 Each engine draws 253.6 mW in ``func`` over the sign-off workload, 229.8 mW
-of it in its memories (sign-off's power figure, run ``engine_eco``), all on
-the single ``VDD`` and ``VSS`` rails. The block draws 1,024.5 mW in ``func`` over the same workload, 1,014.5 mW of it in the four engines (run ``top_rebuild``). Sign-off's static IR drop
-is 0.27% of the supply inside an engine. At the top, with the engines' currents spread over their supply pin pieces and one bump of each rail every 40 um, it is 0.47% (3.3 mV), inside the top's 2.4% share (run ``top_rebuild``). Power and drop in ``bist`` (``make ir-bist``) have not been measured on these databases.
+of it in its memories (sign-off's power figure, runs ``engine_eco`` and
+``engine_slew``), all on the single ``VDD`` and ``VSS`` rails. The block
+draws 1,024.5 mW in ``func`` over the same workload (runs ``top_rebuild``
+and ``top_lockups``), 1,014.5 mW of it in the four engines (run
+``top_rebuild``). Sign-off's static IR drop is 0.27% of the supply inside
+an engine. At the top, with the engines' currents spread over their supply
+pin pieces and one bump of each rail every 40 um, it is 0.48% (3.3 mV) on
+``VDD`` and 0.32% on ``VSS``, inside the top's 2.4% share (run
+``top_lockups``). Power and drop in ``bist`` (``make ir-bist``) have not been measured on these databases.
 
 Known limits
 ============

@@ -257,3 +257,24 @@ total. A dash is a figure that the run did not measure.
      - -
      - -
      - -
+   * - ``engine_slew``
+     - engine
+     - ECO with a split wire-bound net and an incremental reroute, fill,
+       GDS, views, whole sign-off run (OPEN on the rtl 'tool:' row)
+     - +16.8 (sign-off)
+     - 0.0
+     - +0.55 (sign-off)
+     - 0
+     - 0 (router), sign-off DRC, LVS and routing pass
+     - 36,961 die
+   * - ``top_lockups``
+     - top
+     - rebuilt from the floorplan with the scan fixes, ECO with a split
+       net and a hold buffer, fill, GDS, whole sign-off run (OPEN on
+       levels), flat timing met
+     - +70.9 (sign-off)
+     - 0.0
+     - +5.7 (sign-off)
+     - 0
+     - 0 (router), sign-off DRC, LVS and routing pass
+     - 174,220 die
