@@ -312,7 +312,12 @@ and ``top_lockups``), 1,014.5 mW of it in the four engines (run
 an engine. At the top, with the engines' currents spread over their supply
 pin pieces and one bump of each rail every 40 um, it is 0.48% (3.3 mV) on
 ``VDD`` and 0.32% on ``VSS``, inside the top's 2.4% share (run
-``top_lockups``). Power and drop in ``bist`` (``make ir-bist``) have not been measured on these databases.
+``top_lockups``). The project's own static analysis in ``func`` and ``bist`` (``make
+ir-bist``, logic toggling at 20% and 25 or 27 memories of each engine
+active, a coarser activity than sign-off's workload) reads 0.27% inside an
+engine in both modes (engine 119 mW in ``func`` and 125 mW in ``bist``), and
+0.42% in ``func`` and 0.43% in ``bist`` at the top, 0.70% for both levels
+together against 3% per rail (runs ``engine_slew`` and ``top_lockups``).
 
 Known limits
 ============

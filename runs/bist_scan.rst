@@ -2,15 +2,17 @@
 BIST and scan on the final netlists
 ==========================================
 
-These runs simulate the final netlists of runs ``engine_eco`` (engine) and
-``top_rebuild`` (top), written by the flow at commit 5867f77 from the RTL
-of commit 492ac84. The full logs come from ``make bist-sim`` and ``make
+These runs simulate the final netlists of runs ``engine_slew`` (engine)
+and ``top_lockups`` (top), written by the flow at commit fa07218 from the
+RTL of commit 492ac84; the figures of the runs before them, on the
+netlists of ``engine_eco`` and ``top_rebuild``, were the same. The full logs come from ``make bist-sim`` and ``make
 scan-sim`` in ``build/bist`` and ``build/scan``.
 
 BIST
 ====
 
-``make bist-sim`` (``tests/bist``, 653 s, most of it the Verilator build)
+``make bist-sim`` (``tests/bist``, 766 s beside the top's sign-off run,
+most of it the Verilator build, 3.3 GB peak)
 starts the march of all 108 memories through the ring, polls
 ``BIST_STATUS`` until the done bit shows, and reads back every engine's
 ``BIST_RESULT``. The second run sticks bit 17 of ``g_post[5]`` in
@@ -50,7 +52,7 @@ netlist's response, flop by flop. Bits that the synthesized netlist leaves
 unknown are counted, not compared; they are fed by the memories' capture
 registers, which are off the chains (review finding L4).
 
-Engine, ``build/engine/final.odb`` (512 s)::
+Engine, ``build/engine/final.odb`` (389 s)::
 
     7 chains, 8581 flops, shortest 1225, longest 1226
     LIMIT PASS: no chain over 1400 flops
@@ -71,7 +73,8 @@ OR2, ahead of ``bist_fail_reg``) in a copy of the engine netlist of run
 ``engine_closure``: ``chain 3 ... FAIL 1 bits wrong, first bist_fail_reg``.
 
 Top with the four engine netlists, ``build/top/final.odb`` and
-``build/engine/final.odb`` (2,483 s, the three simulations side by side)::
+``build/engine/final.odb`` (2,371 s, the three simulations side by side,
+4.6 GB peak)::
 
     28 chains, 38772 flops, shortest 1383, longest 1385
     LIMIT PASS: no chain over 1400 flops

@@ -214,6 +214,24 @@ The pending rows for the top's slack and crossings are removed, and the
 levels row now starts with 'tool:', since the engine's one open item is
 the rtl check that this machine cannot run.
 
+Project checks on the final databases
+=====================================
+
+- ``make scan-in-proof`` (``build/top/scan_in_proof.log``)::
+
+      engine: 7 scan inputs reach only SI pins of 7 scan flops held by scan_en
+      top: 28 core lockup latches reach only engine scan inputs; scan_en of 4 engines is the top's scan_en
+      PROOF PASS
+
+- ``make metrics METRICS_STAGE=final``: top 22,042 standard cells without
+  fill and taps, 87.2% utilization, 11.6% SLVT, register clock insertion
+  576.4 to 668.9 ps at SS (mean 609.1); engine 82,879 cells, 50.6%, 20.6%
+  SLVT.
+- ``make ir-bist METRICS_STAGE=final`` (663 s): engine 0.27% in ``func``
+  and ``bist``; top 0.42% and 0.43%, 0.69% and 0.70% with the engine's
+  share, against 3% per rail.
+- BIST and scan simulations on these netlists: run ``bist_scan``.
+
 .. image:: pictures/top_lockups.png
    :width: 480
 
