@@ -82,6 +82,30 @@ out-of-memory killer after 2,226 s. In the whole run below, beside the
 top's rebuild, it was killed after 196 s. Its pending row stays a 'tool:'
 row with the same stand-ins.
 
+The check's own Yosys script was then run in parts, from the project's
+root with an address-space limit. Reading, ``proc`` and ``flatten`` take
+under a minute; the growth is in the generic ``techmap``. Before it the
+flattened engine has 37,199 cells, 328 of them ``$mod``, from the
+``% 18`` and ``% 128`` of 32-bit ``int`` expressions in
+``rtl/engine/ldpc_engine.sv`` and ``rtl/engine/ldpc_syndrome.sv``, which
+the generic map turns into full dividers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the check's script
+     - result
+   * - ``techmap t:$mod`` alone
+     - stopped at the 30 GB limit after 274 s (27.4 GB resident)
+   * - ``techmap`` of every cell but ``$mod``
+     - done in 222 s, 16.0 GB peak
+
+Narrow unsigned arithmetic in those expressions (a compare and subtract
+for ``% 18``, the low seven bits for ``% 128``) would very likely let the
+check run on this machine. That is an RTL change, which the freeze admits
+with this report as its reason; it has not been made, since it rebuilds
+both levels.
+
 Whole sign-off run
 ==================
 
