@@ -299,26 +299,15 @@ early: $(B)/$(EARLY_INPUT_$(LEVEL))
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # (the engine first, since the top's levels check reads its verdict), and
-# the project's own checks of what the command does not measure: scan shift
-# and capture, the BIST march at gate level, the four-state reset run, utilization and the other layout figures, IR
-# drop in bist, and flat timing.
+# the project's own checks of what the command does not measure, run side
+# by side as memory allows (flow/signoff.sh). SIGNOFF_ARGS goes to both
+# sign-off runs: --release by default; 'make signoff SIGNOFF_ARGS=' lets
+# open items read OPEN. The summary is build/signoff_make/steps.txt.
+SIGNOFF_ARGS ?= --release
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
-	$(MAKE) LEVEL=engine final views
-	$(MAKE) LEVEL=top final
-	failed=""; \
-	signoff run signoff/ldpc_engine.toml || failed="$$failed engine"; \
-	signoff run signoff/ldpc_decoder.toml || failed="$$failed top"; \
-	$(MAKE) LEVEL=engine scan-sim SCAN_CAPTURE=1 SCAN_DB=build/engine/final.odb || failed="$$failed engine-scan"; \
-	$(MAKE) LEVEL=top scan-sim SCAN_CAPTURE=1 SCAN_DB=build/top/final.odb ENGINE_DB=build/engine/final.odb || failed="$$failed top-scan"; \
-	$(MAKE) bist-sim || failed="$$failed bist"; \
-	$(MAKE) scan-in-proof || failed="$$failed scan-in-proof"; \
-	$(MAKE) four-state || failed="$$failed four-state"; \
-	$(MAKE) LEVEL=engine metrics METRICS_STAGE=final || failed="$$failed engine-metrics"; \
-	$(MAKE) LEVEL=top metrics METRICS_STAGE=final || failed="$$failed top-metrics"; \
-	$(MAKE) ir-bist METRICS_STAGE=final || failed="$$failed ir-bist"; \
-	$(MAKE) flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
-	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi
+	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/signoff.sh
 
 # CONTINUOUS INTEGRATION
 # Verification and layout run side by side: the sign-off command on the

@@ -116,6 +116,18 @@ package ldpc_pkg;
   localparam int STATUS_SEQ_LSB   = 1;
   localparam int STATUS_CHANNEL   = 0;
 
+  // RESIDUE MOD 18
+  // For values below 54 (a column index plus a lane offset, both below 32),
+  // by compare and subtract, so that no divider is elaborated.
+  function automatic logic [4:0] mod18(input logic [5:0] value);
+    if (value >= 6'd36) begin
+      return 5'(value - 6'd36);
+    end else if (value >= 6'd18) begin
+      return 5'(value - 6'd18);
+    end
+    return 5'(value);
+  endfunction
+
   // GF(16) ARITHMETIC
   // Field polynomial x^4 + x + 1.
   function automatic logic [3:0] gf_mul(input logic [3:0] a, input logic [3:0] b);

@@ -287,7 +287,7 @@ module ldpc_engine
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      lane_read_column[5*k +: 5] = 5'((int'(min_max_cycle) + LANE_SPREAD * k) % 18);
+      lane_read_column[5*k +: 5] = mod18(6'(min_max_cycle) + 6'(LANE_SPREAD * k));
       lane_read_row[7*k +: 7] = {min_max_slot, 1'b0} + 7'(k) + code_shift(min_max_layer, lane_read_column[5*k +: 5]);
     end
     for (int c = 0; c < 18; c++) begin
@@ -341,10 +341,10 @@ module ldpc_engine
     feed_first <= (feed_cycle_2 == 5'd0);
     feed_layer <= {feed_layer[1:0], min_max_layer};
     for (int k = 0; k < LANES; k++) begin
-      feed_column[5*k +: 5] <= 5'((int'(feed_cycle_2) + LANE_SPREAD * k) % 18);
+      feed_column[5*k +: 5] <= mod18(6'(feed_cycle_2) + 6'(LANE_SPREAD * k));
       for (int c = 0; c < 18; c++) begin
-        feed_post_select[18*k + c] <= ((int'(feed_cycle_2) + LANE_SPREAD * k) % 18 == c);
-        feed_half_select[18*k + c] <= ((int'(feed_cycle_2) + LANE_SPREAD * k) % 18 == c);
+        feed_post_select[18*k + c] <= (mod18(6'(feed_cycle_2) + 6'(LANE_SPREAD * k)) == 5'(c));
+        feed_half_select[18*k + c] <= (mod18(6'(feed_cycle_2) + 6'(LANE_SPREAD * k)) == 5'(c));
       end
     end
   end

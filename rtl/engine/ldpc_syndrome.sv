@@ -28,19 +28,25 @@ module ldpc_syndrome
 
   // TAP POSITIONS
   // Ring position p holds check (p + rotation) mod 128. Positions are those
-  // after the edge that applies an update.
+  // after the edge that applies an update. Every position below is taken
+  // from a non-negative value, so mod 128 is its low seven bits and mod 18 a
+  // single subtraction. The update and read logic takes the positions from
+  // the constant tables below, never from these functions, so that the
+  // rings are indexed with elaboration-time constants: called there with
+  // loop indices, a function is elaborated as logic, with shifters across
+  // the 1,024-bit rings and a divider for each '%'.
   function automatic int update_position(input int ring, input int column);
-    return (256 - int'(code_shift(1'(ring), 5'(column))) - 1) % 128;
+    return (256 - int'(code_shift(1'(ring), 5'(column))) - 1) & 127;
   endfunction
 
   function automatic int read_position(input int ring, input int column, input int first);
-    return (256 - int'(code_shift(1'(ring), 5'(column))) + ((first != 0) ? 0 : 1)) % 128;
+    return (256 - int'(code_shift(1'(ring), 5'(column))) + ((first != 0) ? 0 : 1)) & 127;
   endfunction
 
   // Stage 6 of fast mode reads the checks of stage 3 again, after one more
   // turn for columns 0 to 8 and two more for columns 9 to 17.
   function automatic int recheck_position(input int ring, input int column);
-    return (256 - int'(code_shift(1'(ring), 5'(column))) - ((column >= 9) ? 1 : 0)) % 128;
+    return (256 - int'(code_shift(1'(ring), 5'(column))) - ((column >= 9) ? 1 : 0)) & 127;
   endfunction
 
   // A lane writes the edge of column c in cycle e = (c - o_k) mod 18 of its
@@ -50,7 +56,10 @@ module ldpc_syndrome
     int turns;
     int position;
     int difference;
-    edge_cycle = (column - LANE_SPREAD * lane + 18) % 18;
+    edge_cycle = column - LANE_SPREAD * lane + 18;
+    if (edge_cycle >= 18) begin
+      edge_cycle = edge_cycle - 18;
+    end
     turns = (edge_cycle + 1 < LANES) ? edge_cycle + 1 : LANES;
     position = lane - turns + 128;
     difference = int'(code_shift(1'b1, 5'(column))) - int'(code_shift(1'b0, 5'(column))) + 128;
@@ -60,7 +69,7 @@ module ldpc_syndrome
     if ((ring == 1) && (layer == 0)) begin
       position = position + 128 - difference;
     end
-    return position % 128;
+    return position & 127;
   endfunction
 
   function automatic logic is_tap(input int ring, input int position);
@@ -80,6 +89,61 @@ module ldpc_syndrome
     end
     return hit;
   endfunction
+
+  // POSITION TABLES
+  // Seven bits an entry: update and recheck at 18*ring + column, read at
+  // 2*(18*ring + column) + first, lane at 2*(18*(LANES*ring + lane) +
+  // column) + layer.
+  function automatic logic [2*18*7-1:0] update_table();
+    logic [2*18*7-1:0] positions;
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 18; c++) begin
+        positions[7*(18*r + c) +: 7] = 7'(update_position(r, c));
+      end
+    end
+    return positions;
+  endfunction
+
+  function automatic logic [2*18*7-1:0] recheck_table();
+    logic [2*18*7-1:0] positions;
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 18; c++) begin
+        positions[7*(18*r + c) +: 7] = 7'(recheck_position(r, c));
+      end
+    end
+    return positions;
+  endfunction
+
+  function automatic logic [2*18*2*7-1:0] read_table();
+    logic [2*18*2*7-1:0] positions;
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 18; c++) begin
+        for (int first = 0; first < 2; first++) begin
+          positions[7*(2*(18*r + c) + first) +: 7] = 7'(read_position(r, c, first));
+        end
+      end
+    end
+    return positions;
+  endfunction
+
+  function automatic logic [2*LANES*18*2*7-1:0] lane_table();
+    logic [2*LANES*18*2*7-1:0] positions;
+    for (int r = 0; r < 2; r++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < 18; c++) begin
+          for (int layer = 0; layer < 2; layer++) begin
+            positions[7*(2*(18*(LANES*r + lane) + c) + layer) +: 7] = 7'(lane_position(r, lane, c, layer));
+          end
+        end
+      end
+    end
+    return positions;
+  endfunction
+
+  localparam logic [2*18*7-1:0]         UPDATE_AT = update_table();
+  localparam logic [2*18*7-1:0]         RECHECK_AT = recheck_table();
+  localparam logic [2*18*2*7-1:0]       READ_AT = read_table();
+  localparam logic [2*LANES*18*2*7-1:0] LANE_AT = lane_table();
 
   // CLEAR AND ALIGN
   // A clear first turns the rings back to rotation 0, if they are not there,
@@ -169,13 +233,15 @@ module ldpc_syndrome
     update = '0;
     for (int ring = 0; ring < 2; ring++) begin
       for (int c = 0; c < 18; c++) begin
-        update[4*(128*ring + update_position(ring, c)) +: 4] = update[4*(128*ring + update_position(ring, c)) +: 4]
+        update[4*(128*ring + int'(UPDATE_AT[7*(18*ring + c) +: 7])) +: 4]
+            = update[4*(128*ring + int'(UPDATE_AT[7*(18*ring + c) +: 7])) +: 4]
             ^ gf_mul(code_coef(1'(ring), 5'(c)), column_delta[4*c +: 4]);
         for (int lane = 0; lane < LANES; lane++) begin
           for (int layer = 0; layer < 2; layer++) begin
             if (lane_valid_q[lane] && (lane_column_q[5*lane +: 5] == 5'(c)) && (lane_layer_q[lane] == 1'(layer))) begin
-              update[4*(128*ring + lane_position(ring, lane, c, layer)) +: 4]
-                  = update[4*(128*ring + lane_position(ring, lane, c, layer)) +: 4] ^ lane_product[4*(LANES*ring + lane) +: 4];
+              update[4*(128*ring + int'(LANE_AT[7*(2*(18*(LANES*ring + lane) + c) + layer) +: 7])) +: 4]
+                  = update[4*(128*ring + int'(LANE_AT[7*(2*(18*(LANES*ring + lane) + c) + layer) +: 7])) +: 4]
+                    ^ lane_product[4*(LANES*ring + lane) +: 4];
             end
           end
         end
@@ -236,10 +302,10 @@ module ldpc_syndrome
     for (int i = 0; i < 9; i++) begin
       for (int r = 0; r < 2; r++) begin
         case ({fast_read_group, fast_read_first})
-          2'b00: fast_syndrome[8*i + 4*r +: 4] = ring[4*(128*r + read_position(r, i, 0)) +: 4];
-          2'b01: fast_syndrome[8*i + 4*r +: 4] = ring[4*(128*r + read_position(r, i, 1)) +: 4];
-          2'b10: fast_syndrome[8*i + 4*r +: 4] = ring[4*(128*r + read_position(r, i + 9, 0)) +: 4];
-          default: fast_syndrome[8*i + 4*r +: 4] = ring[4*(128*r + read_position(r, i + 9, 1)) +: 4];
+          2'b00: fast_syndrome[8*i + 4*r +: 4] = ring[4*(128*r + int'(READ_AT[7*(2*(18*r + i) + 0) +: 7])) +: 4];
+          2'b01: fast_syndrome[8*i + 4*r +: 4] = ring[4*(128*r + int'(READ_AT[7*(2*(18*r + i) + 1) +: 7])) +: 4];
+          2'b10: fast_syndrome[8*i + 4*r +: 4] = ring[4*(128*r + int'(READ_AT[7*(2*(18*r + i + 9) + 0) +: 7])) +: 4];
+          default: fast_syndrome[8*i + 4*r +: 4] = ring[4*(128*r + int'(READ_AT[7*(2*(18*r + i + 9) + 1) +: 7])) +: 4];
         endcase
       end
     end
@@ -249,9 +315,9 @@ module ldpc_syndrome
     for (int i = 0; i < 9; i++) begin
       for (int r = 0; r < 2; r++) begin
         if (fast_update_group[i]) begin
-          fast_syndrome_again[8*i + 4*r +: 4] = ring[4*(128*r + recheck_position(r, i + 9)) +: 4];
+          fast_syndrome_again[8*i + 4*r +: 4] = ring[4*(128*r + int'(RECHECK_AT[7*(18*r + i + 9) +: 7])) +: 4];
         end else begin
-          fast_syndrome_again[8*i + 4*r +: 4] = ring[4*(128*r + recheck_position(r, i)) +: 4];
+          fast_syndrome_again[8*i + 4*r +: 4] = ring[4*(128*r + int'(RECHECK_AT[7*(18*r + i) +: 7])) +: 4];
         end
       end
     end
