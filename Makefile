@@ -59,7 +59,7 @@ SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(TOP)_$(mode).sdc)
 OPENROAD := openroad -no_init -exit
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(B))/runtime.txt
 
-.PHONY: rc-fit synth floorplan pdn place resize cts grt route eco final abstract views handoff route-check early ci ci-verify ci-layout ci-place check-constraints check-floorplan clean FORCE
+.PHONY: rc-fit synth floorplan pdn place resize cts grt route eco final abstract views handoff route-check early ci ci-verify ci-verify-engine ci-verify-top ci-layout ci-place check-constraints check-floorplan clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
@@ -311,16 +311,21 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Verification and layout run side by side: the sign-off command on the
-# sources of both levels, and the engine through global placement with the
-# constraint, floorplan and early checks of both levels.
+# sources of each level (the top's, with its mutants, is the longest), and
+# the engine through global placement with the constraint, floorplan and
+# early checks of both levels.
 ci:
-	$(MAKE) -j2 ci-verify ci-layout
+	$(MAKE) -j3 ci-verify-engine ci-verify-top ci-layout
 
-ci-verify:
+ci-verify: ci-verify-engine ci-verify-top
+
+ci-verify-engine:
 	python3 model/test_model.py
 	$(MAKE) four-state
 	$(MAKE) scan-in-proof-selftest
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/engine
+
+ci-verify-top:
 	signoff run signoff/ldpc_decoder.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top
 
 ci-layout: ci-place

@@ -372,3 +372,17 @@ causes of the misses and for limits that no check reports.
      - closed: the proof passes on the final netlists, setup passes at the
        top (+70.9 ps), and flat timing is met in every mode at both
        corners (``top_lockups``)
+   * - L9
+     - Sign-off's rtl check could not run on the engine: its reader
+       elaborated the syndrome's tap-position functions, called with loop
+       indices, as 252 shifters across the 1,024-bit rings, 252
+       multipliers and 328 32-bit dividers, and its generic mapping grew
+       past the 47 GB machine.
+     - serious
+     - The positions come from constant tables (``localparam``), and the
+       engine's column arithmetic uses a compare-and-subtract ``mod18()``;
+       the function is unchanged. The check's script now maps the engine
+       in 25 s at 1.1 GB.
+     - sign-off's rtl check, the engine's whole run
+     - closed: the rtl check passes (6 of 6 items), and the engine's whole
+       run reads SIGNOFF PASS (``rtl_positions``)

@@ -278,3 +278,14 @@ total. A dash is a figure that the run did not measure.
      - 0
      - 0 (router), sign-off DRC, LVS and routing pass
      - 174,220 die
+   * - ``rtl_positions``
+     - both
+     - constant tap-position tables in the RTL (df560dc); whole sign-off
+       runs of both levels on the layouts of ``engine_slew`` and
+       ``top_lockups``: SIGNOFF PASS at both
+     - +16.8 engine, +70.9 top (sign-off)
+     - 0.0
+     - +0.55 engine, +5.7 top (sign-off)
+     - -
+     - sign-off DRC, LVS and routing pass
+     - 36,961 and 174,220 die
