@@ -107,11 +107,26 @@ for {set round 0} {$round < 2} {incr round} {
 puts "slew swaps: $slew_swaps"
 set remaining [slew_violators]
 puts "pins over 300 ps after the swaps: [llength $remaining]"
+# A violator is a load pin or an output port of the block.
+proc slew_object {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  if {![llength $object]} {
+    error "slew violator $name is neither a pin nor a port"
+  }
+  return $object
+}
+
 set drivers {}
 foreach name $remaining {
-  set pin [get_pins $name]
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  dict lappend drivers [get_full_name $driver] "$name [format %.0f [get_property $pin slew_max]]"
+  set object [slew_object $name]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction==output"]
+  if {[catch {format %.0f [get_property $object slew_max]} slew]} {
+    set slew "port"
+  }
+  dict lappend drivers [get_full_name $driver] "$name $slew"
 }
 dict for {driver loads} $drivers {
   puts "  driver $driver ([get_property [get_cells -of_objects [get_pins $driver]] ref_name]): $loads"
@@ -196,6 +211,50 @@ for {set round 0} {$round < 4 && [llength $port_pins]} {incr round} {
   }
 }
 puts "port register clock swaps: $port_swaps"
+
+# SETUP
+# Each endpoint with less than 5 ps of setup at SS gets the cells of its
+# path one flavor faster (R to L, L to SL), each cell at most once a round.
+# The build of df560dc from a clean checkout read -27.3 ps on the extracted
+# engine, nine endpoints from bist_busy_reg to memory write data and in a
+# sorter, where the build before it had read +16.8 ps (review finding L10).
+set setup_target 5
+set setup_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -corner SS -slack_max $setup_target \
+      -group_path_count 500 -endpoint_path_count 1] {
+    lappend paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+      [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]]
+  }
+  puts "setup round $round: [llength $paths] endpoints under $setup_target ps"
+  if {![llength $paths]} {
+    break
+  }
+  set swapped {}
+  foreach entry $paths {
+    lassign $entry endpoint slack names
+    set count 0
+    foreach name [lrange $names 1 end-1] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [db_inst $pin]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      if {[swap_flavor $inst 1]} {
+        dict set swapped [$inst getName] 1
+        incr count
+        incr setup_swaps
+      }
+    }
+    puts "  $endpoint [format %.1f $slack] ps: $count cells one flavor faster"
+  }
+}
+puts "setup swaps: $setup_swaps"
+report_worst_slack -max -digits 1
 
 # HOLD
 # Each endpoint with less than 5 ps of hold at SS or FF gets its data-path
@@ -286,12 +345,25 @@ proc load_center {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# An output port over the limit is bound by the wire from its driver: the
+# clean build of df560dc left rt_data[57] at 408.7 ps, 153 um from its
+# BUFx3 (review finding L10). Such a net gets a buffer halfway along, which
+# drives the port and every other load.
 set wire_bound {}
+set port_bound {}
 foreach name [slew_violators] {
-  set net [get_nets -of_objects [get_pins $name]]
-  dict set wire_bound [get_full_name $net] $net
+  set object [slew_object $name]
+  set net [get_nets -of_objects $object]
+  if {[llength [get_ports -quiet $name]]} {
+    dict set port_bound [get_full_name $net] $name
+  } else {
+    dict set wire_bound [get_full_name $net] $net
+  }
 }
-puts "wire-bound nets over 320 ps: [dict size $wire_bound]"
+foreach name [dict keys $port_bound] {
+  dict unset wire_bound $name
+}
+puts "wire-bound nets over 320 ps: [dict size $wire_bound], to ports: [dict size $port_bound]"
 
 # HOLD BY DELAY
 # An endpoint still under 0 ps of hold once its path is all R, or whose
@@ -310,7 +382,7 @@ dict for {endpoint miss} [hold_misses 0] {
 }
 
 set block [ord::get_db_block]
-if {[dict size $wire_bound] || [llength $hold_inserts]} {
+if {[dict size $wire_bound] || [dict size $port_bound] || [llength $hold_inserts]} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -343,6 +415,21 @@ if {[dict size $wire_bound] || [llength $hold_inserts]} {
       -buffer_name eco_slew_$split -net_name eco_slew_${split}_net]
     puts "  $name: [llength $far] of [llength $by_distance] loads to [get_full_name $buffer] at $location um"
     incr split
+  }
+  set halfway 0
+  dict for {name port} $port_bound {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    lassign [load_center $driver] driver_x driver_y
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set location [list [expr {($driver_x + $port_x) / 2.0 / $dbu}] [expr {($driver_y + $port_y) / 2.0 / $dbu}]]
+    set buffer [insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_SL -location $location \
+      -buffer_name eco_port_$halfway -net_name eco_port_${halfway}_net]
+    puts "  $name: buffer [get_full_name $buffer] at $location um, halfway to port $port"
+    incr halfway
   }
   set delayed 0
   foreach name $hold_inserts {
