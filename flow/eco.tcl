@@ -119,10 +119,24 @@ proc slew_object {name} {
   return $object
 }
 
+# The net of a violator: OpenSTA gives no net of a port, so a port's comes
+# from its block terminal.
+proc slew_net {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    return [get_nets -of_objects $pin]
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "slew violator $name has no net"
+  }
+  return [get_nets [[$bterm getNet] getName]]
+}
+
 set drivers {}
 foreach name $remaining {
   set object [slew_object $name]
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction==output"]
+  set driver [get_pins -quiet -of_objects [slew_net $name] -filter "direction==output"]
   if {[catch {format %.0f [get_property $object slew_max]} slew]} {
     set slew "port"
   }
@@ -352,8 +366,7 @@ proc load_center {pin} {
 set wire_bound {}
 set port_bound {}
 foreach name [slew_violators] {
-  set object [slew_object $name]
-  set net [get_nets -of_objects $object]
+  set net [slew_net $name]
   if {[llength [get_ports -quiet $name]]} {
     dict set port_bound [get_full_name $net] $name
   } else {
