@@ -345,11 +345,17 @@ causes of the misses and for limits that no check reports.
      - ``make signoff`` has never run in one piece: every run so far ran
        its steps one by one, so a new user's first build is untried.
      - serious
-     - None yet. The run needs a clean checkout with ``build/`` on a new,
-       empty cache folder, its wall time and peak memory recorded, and
-       the engine's detailed route and rtl check kept apart.
+     - ``make signoff`` runs ``flow/signoff.sh``, which keeps the large
+       steps apart (the engine's detailed route alone, the top's route
+       after the engine's sign-off run) and writes each step's wall time
+       and largest process and the machine's peak memory.
      - ``make signoff`` from a clean checkout
-     - open: not run
+     - open: the first run from a clean checkout at df560dc stopped in
+       the engine's ECO stage (finding L10); after the fix, the same
+       checkout's second ``make signoff`` went on from that stage, and
+       the engine's sign-off run passed every check but the record
+       (``clean_build``); the top and a run in one piece are still to
+       come
    * - L7
      - The top's scan stitch ended the ring chain on a synchronizer's
        first stage, which then fed a lockup latch directly; the earlier
@@ -386,3 +392,18 @@ causes of the misses and for limits that no check reports.
      - sign-off's rtl check, the engine's whole run
      - closed: the rtl check passes (6 of 6 items), and the engine's whole
        run reads SIGNOFF PASS (``rtl_positions``)
+   * - L10
+     - The engine built from a clean checkout at df560dc read -27.3 ps of
+       setup on nine endpoints and 376 ps of slew at the output port
+       ``rt_data[57]`` (153 um from its BUFx3) on its extracted routed
+       database, where the build before it had read +16.8 ps. The ECO
+       stage had no setup step and stopped on the port (STA-2204).
+     - serious
+     - The ECO swaps the cells of each path under 5 ps of setup at SS one
+       flavor faster, and buffers a port-bound net halfway between its
+       driver and the port.
+     - the engine's ECO stage and whole sign-off run on the clean build
+     - open: with the fix the clean build's engine reads +11.9 ps of setup
+       and passes every sign-off check but the record (``clean_build``);
+       its incremental reroute stopped on a pin without access point
+       (DRT-1231) and took the route-everything fallback

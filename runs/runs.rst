@@ -289,3 +289,15 @@ total. A dash is a figure that the run did not measure.
      - -
      - sign-off DRC, LVS and routing pass
      - 36,961 and 174,220 die
+   * - ``clean_build``
+     - both
+     - ``make signoff`` from a clean checkout at df560dc: stopped in the
+       engine's ECO (review finding L10); after the ECO fix, the engine's
+       sign-off run passes every check but the record
+     - +11.9 engine (sign-off)
+     - 0.0
+     - +1.46 engine (sign-off)
+     - 0
+     - engine: sign-off DRC and routing pass; 42 router violations left
+       by the ECO's reroute
+     - 36,961 die

@@ -1,0 +1,143 @@
+=======================================
+make signoff from a clean checkout
+=======================================
+
+Review finding L6: ``make signoff`` had never run in one piece. This run
+cloned the repository at df560dc into a new folder, linked ``build/`` to a
+new, empty cache folder, and ran ``make signoff`` there, as a new user
+would, with ``/usr/bin/time -v`` around it. ``make signoff`` runs
+``flow/signoff.sh``: both levels to GDS, the sign-off command on each with
+the release bars, and the project's own checks, side by side where memory
+allows; its step table is ``build/signoff_make/steps.txt``.
+
+First invocation: stopped in the engine's ECO stage
+===================================================
+
+``build/signoff_make/steps.txt``::
+
+    top_synth          exit   0      10 s     126640 kB
+    engine_flow        exit   2    6060 s   35154008 kB
+    wall time 6060 s
+    peak memory in use 47428 MB
+    not signed off: engine-flow
+
+The peak memory in use counts the whole machine: the top's whole sign-off
+run of run ``rtl_positions`` ran beside this build's engine detailed
+route, which alone peaked at 35.2 GB (its largest process).
+
+Stage times of the engine (``build/engine/runtime.txt``, seconds): synth
+121, floorplan 8, pdn 70, place 811, resize 109, cts 316, grt 1,375, route
+2,977, eco stopped after 124. Synthesis took 121 s against 339 to 460 s
+for the RTL before df560dc.
+
+The ECO stage stopped with STA-2204: an output port, ``rt_data[57]``, was
+over the slew limit, and the ECO's report loop took every violator for a
+pin. Its extracted database also read -27.3 ps of setup at SS, where the
+routed engine before df560dc had read +16.8 ps at the same point::
+
+    worst slack max -27.3
+    worst slack min -0.8
+    ...
+    g_post[10].u_sram.write_data_q[46]_reg/D  1275.36 1302.68  -27.32 (VIOLATED)
+    g_post[1].u_sram.write_data_q[46]_reg/D   1286.47 1305.99  -19.52 (VIOLATED)
+    g_sorter[2].g_shared.u_sorter.vector[23]_reg/D 1329.98 1344.36 -14.37 (VIOLATED)
+
+Nine endpoints were under 0 ps: two memories' write data from
+``bist_busy_reg`` through its buffer tree, and a sorter's vector. The
+port ``rt_data[57]`` sits on the east edge, 153 um from the BUFx3 in R
+that drives it. The ECO had no setup step, since no earlier build had
+needed one: global route after repair read +23.2 ps (+33.9 ps before
+df560dc), so the routed database lost about 50 ps where the earlier one
+lost about 17 ps. Why this placement lost more was not analysed further.
+
+Review finding L10 gives the fixes (commits 8b3efb0 and the one after
+it): the ECO takes a port as a violator, buffers a port-bound net halfway
+between its driver and the port, and swaps the cells of each path under
+5 ps of setup one flavor faster.
+
+The ECO stage again
+===================
+
+``make LEVEL=engine eco`` in the same checkout, after the fixes were
+pulled (the first fix read a port's net with ``get_nets -of_objects``,
+which OpenSTA refuses for ports, STA-0100, and stopped after 117 s; the
+second takes it from the block terminal). From ``build/engine/eco.log``::
+
+    worst slack max -27.3
+    worst slack min -0.8
+    pins over 300 ps after the swaps: 14
+    port register clock swaps: 4
+    setup round 0: 13 endpoints under 5 ps
+    setup round 1: 0 endpoints under 5 ps
+    setup swaps: 46
+    worst slack max 7.7
+    hold round 2: 1 endpoints under 5 ps     (a memory read enable, +2.1 ps)
+    wire-bound nets over 320 ps: 1, to ports: 1
+      net13559: 14 of 27 loads to eco_slew_024634 at 102.03 132.57 um
+      rt_data[57]: buffer eco_port_024635 at 124.53 120.53 um, halfway to port rt_data[57]
+    nets rerouted: 4 (net13559, eco_slew_0_net24640, eco_port_0_net24641, rt_data[57])
+    [ERROR DRT-1231] Pin g_lane\[1\].u_lane.decision_key\[39\]_reg/SE does not have access point
+    ECO reroute stopped: DRT-1231
+
+The incremental reroute stopped on a scan enable pin that the ECO had not
+touched, and the fallback destroyed every wire and routed the engine again
+from the guides (2,275 s for the stage, 37.0 GB peak). It ended after its
+40 rounds with 42 violations, all on the four rerouted nets and their
+neighbours (32 shorts, six end-of-line keep-outs, two cut spacings, two
+end-of-line spacings); the count was 42 already when the first attempt
+stopped, and no round lowered it. Among them the halfway buffer's input
+net crosses ``VSS`` on M4 twice. The final stage's own extraction then
+read +11.9 ps of setup. The cause of the unresolved shorts was not found
+in this session: the guides of the new nets come from an incremental
+global route that allows congestion, and those nets are long (the port
+net's two halves are about 77 um each).
+
+After this run the ECO also reroutes, on DRT-1231, the nets of the pins
+that the router names and tries again (commit 301db25); that path has not
+run yet.
+
+Second invocation
+=================
+
+``make signoff`` again in the same checkout (commit 073c2ce), which went
+on from the ECO's database: the engine's final, GDS and view stages, then
+the engine's sign-off run with the release bars beside the top's stages to
+global route. ``build/signoff_make/steps.txt`` so far::
+
+    top_synth          exit   0       0 s       4200 kB
+    engine_flow        exit   0     260 s    2811572 kB
+    top_grt            exit   0     732 s    2508676 kB
+    engine_signoff     exit   1    1581 s   10156036 kB
+    four_state         exit   0      14 s     102720 kB
+
+The engine's run (``signoff run signoff/ldpc_engine.toml --release -j
+8``) read SIGNOFF FAIL on the record alone::
+
+    PASS  slack        54 of 54 items passed, 904 s
+    PASS  drc          3 of 3 items passed, 1108 s
+    PASS  clocks       24 of 24 items passed, 1209 s
+    PASS  rtl          6 of 6 items passed, 1442 s
+    PASS  ir           2 of 2 items passed, 1497 s
+    PASS  routing      6 of 6 items passed, 1569 s
+    FAIL  record       15 of 17 items passed, 0 s
+            fail cell_area_um2: 11180, recorded as 10851 (within 217)
+            fail wire_length_um: 9.3241e+05, recorded as 8.9893e+05 (within 1.8e+04)
+    SIGNOFF FAIL ldpc_engine (not signed off): 28 passed; failed: record
+
+Setup +11.9 ps at SS, hold +1.46 ps, 73,310 synthesized cells (72,399
+before df560dc), power 253.9 mW. Sign-off's routing check finds no short
+and no open on the final database, where the ECO's router had ended on 42
+violations; its DRC deck ran on 80 of the die's 399 windows, as in every
+run, and passed. The record was written from this build in a run of its
+own (``--record``), as sign-off's manual asks after a change that moves
+the figures.
+
+
+Not run or not checked
+======================
+
+- ``make signoff`` has not run in one piece: the first invocation
+  stopped, and the second went on from the ECO stage in the same
+  checkout.
+- The top's route, ECO and sign-off run and the checks after them were
+  still running in the second invocation when this record was written.
