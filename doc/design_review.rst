@@ -352,8 +352,8 @@ causes of the misses and for limits that no check reports.
      - ``make signoff`` from a clean checkout
      - open: the first run from a clean checkout at df560dc stopped in
        the engine's ECO stage (finding L10); after the fix, the same
-       checkout's second ``make signoff`` went on from that stage, and
-       the engine's sign-off run passed every check but the record
+       checkout's second ``make signoff`` went on from that stage; the
+       engine's release run passes once its figures are recorded
        (``clean_build``); the top and a run in one piece are still to
        come
    * - L7
@@ -403,7 +403,8 @@ causes of the misses and for limits that no check reports.
        flavor faster, and buffers a port-bound net halfway between its
        driver and the port.
      - the engine's ECO stage and whole sign-off run on the clean build
-     - open: with the fix the clean build's engine reads +11.9 ps of setup
-       and passes every sign-off check but the record (``clean_build``);
-       its incremental reroute stopped on a pin without access point
-       (DRT-1231) and took the route-everything fallback
+     - closed for the engine: with the fix the clean build's engine reads
+       +11.9 ps of setup and SIGNOFF PASS with the release bars
+       (``clean_build``); its incremental reroute stopped on a pin
+       without access point (DRT-1231) and took the route-everything
+       fallback, as the top's did

@@ -128,9 +128,62 @@ Setup +11.9 ps at SS, hold +1.46 ps, 73,310 synthesized cells (72,399
 before df560dc), power 253.9 mW. Sign-off's routing check finds no short
 and no open on the final database, where the ECO's router had ended on 42
 violations; its DRC deck ran on 80 of the die's 399 windows, as in every
-run, and passed. The record was written from this build in a run of its
-own (``--record``), as sign-off's manual asks after a change that moves
-the figures.
+run, and passed. The record was then written from this build in a run of its own, as
+sign-off's manual asks after a change that moves the figures:
+``signoff run signoff/ldpc_engine.toml --record -j 8`` read SIGNOFF PASS,
+28 checks passed (record not applicable), 2,141 s beside the top's route.
+``runs/signoff.csv`` now holds the engine's figures of this build (cell
+area 11,180 um2, wire length 932,414 um, power 253.9 mW, setup +11.9 ps,
+hold +1.46 ps, 73,310 synthesized cells).
+
+Engine release run
+==================
+
+``signoff run signoff/ldpc_engine.toml --release -j 8 --out
+build/signoff/ldpc_engine_release`` on the same database (2,271 s, beside
+the top's ECO)::
+
+    PASS  equiv        6 of 6 items passed, 313 s
+    PASS  gatesim      24 of 24 items passed, 1447 s
+    PASS  electrical   19 of 19 items passed, 1584 s
+    PASS  slack        54 of 54 items passed, 1589 s
+    PASS  ir           2 of 2 items passed, 1766 s
+    PASS  drc          3 of 3 items passed, 1801 s
+    PASS  routing      6 of 6 items passed, 2134 s
+    PASS  clocks       24 of 24 items passed, 2187 s
+    PASS  mutants      2 of 2 items passed, 2252 s
+    PASS  rtl          6 of 6 items passed, 2271 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - ``engine_slew`` (RTL before df560dc)
+     - this build
+   * - setup, SS; hold, FF
+     - +16.8 ps; +0.55 ps
+     - +11.9 ps; +1.46 ps
+   * - clock slew at TT; port register skew
+     - 49.5 ps; 46.4 ps
+     - 54.5 ps; 30.7 ps
+   * - register clock arrival, SS / TT / FF
+     - 359.6 / 271.1 / 221.7 ps
+     - 374.1 / 280.6 / 228.0 ps
+   * - IR drop
+     - 0.27%
+     - 0.32%
+   * - placed cells; utilization
+     - 82,879; 50.6%
+     - 86,165; 51.5%
+   * - power
+     - 253.6 mW
+     - 253.9 mW
+
+.. image:: pictures/clean_build_engine.png
+   :width: 480
 
 
 Not run or not checked

@@ -292,8 +292,9 @@ total. A dash is a figure that the run did not measure.
    * - ``clean_build``
      - both
      - ``make signoff`` from a clean checkout at df560dc: stopped in the
-       engine's ECO (review finding L10); after the ECO fix, the engine's
-       sign-off run passes every check but the record
+       engine's ECO (review finding L10); after the ECO fix, the engine
+       reads SIGNOFF PASS with the release bars once its figures are
+       recorded
      - +11.9 engine (sign-off)
      - 0.0
      - +1.46 engine (sign-off)
