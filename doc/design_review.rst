@@ -353,9 +353,10 @@ causes of the misses and for limits that no check reports.
      - open: the first run from a clean checkout at df560dc stopped in
        the engine's ECO stage (finding L10); after the fix, the same
        checkout's second ``make signoff`` went on from that stage; the
-       engine's release run passes once its figures are recorded
-       (``clean_build``); the top and a run in one piece are still to
-       come
+       engine's release run passes once its figures are recorded, and
+       the top is routed with BIST, IR and flat timing in ``func``
+       passing, but its sign-off run was stopped by the out-of-memory
+       killer (``clean_build``); a run in one piece is still to come
    * - L7
      - The top's scan stitch ended the ring chain on a synchronizer's
        first stage, which then fed a lockup latch directly; the earlier

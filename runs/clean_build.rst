@@ -186,11 +186,61 @@ the top's ECO)::
    :width: 480
 
 
+The top in the second invocation
+================================
+
+The top's route and ECO (``top_flow``, 5,797 s): its ECO split one
+wire-bound net (94 loads) and its incremental reroute stopped on DRT-1231
+as the engine's did, so the fallback routed the top again (3,006 s for the
+stage, 20.9 GB peak), ending on 3 router violations (metal spacing to
+``VDD`` on M1 and M2). The final stage read +77.8 ps of setup; the ECO had
+found no setup endpoint under 5 ps and left five hold endpoints between
++4.0 and +5.0 ps.
+
+The top's sign-off run (``--release``) was stopped by the out-of-memory
+killer after 366 s: a flat-timing run of three sessions at once, started by
+hand beside it, had taken the rest of the machine. It has no verdict. The
+steps after it ran side by side::
+
+    top_signoff        exit 137     366 s   12779348 kB
+    scan_in_proof      exit   0      18 s     601408 kB
+    top_metrics        exit   0      40 s    2125680 kB
+    engine_metrics     exit   0     130 s    2387848 kB
+    bist               exit   0     805 s    3432688 kB
+    ir_bist            exit   0     888 s    4541324 kB
+    handoff            exit   0     930 s    2545364 kB
+
+- ``make bist-sim``: 5,580 cycles from the start write to all done against
+  6,000, fault-free and with the planted fault in ``u_engine_nw`` memory
+  5 (BIST READBACK PASS, BIST SIM PASS).
+- ``make scan-in-proof``: PROOF PASS.
+- ``make ir-bist``: engine 0.29% in ``func`` and ``bist``; top 0.51% in
+  both, 0.80% for both levels together against 3% per rail.
+- ``make handoff``: 31 files in ``build/handoff/MANIFEST.tsv``.
+- Flat timing, ``func`` at SS (run again by hand with one session at a
+  time): setup +11.9 ps inside the engines and +469.7 ps across the
+  boundary; hold +18.4 ps inside and +65.5 ps across.
+- Flat timing, ``func`` at FF (a session of its own): hold +1.5 ps
+  inside the engines and +9.1 ps across the boundary (``ld_sw_tag[4]_reg``
+  to ``u_engine_sw/ld_tag_q[4]_reg``), no failing endpoint.
+
+.. image:: pictures/clean_build_top.png
+   :width: 480
+
 Not run or not checked
 ======================
 
 - ``make signoff`` has not run in one piece: the first invocation
   stopped, and the second went on from the ECO stage in the same
   checkout.
-- The top's route, ECO and sign-off run and the checks after them were
-  still running in the second invocation when this record was written.
+- The top's sign-off run of this build has no verdict (stopped by the
+  out-of-memory killer, above), so the top's release run, ``levels`` on
+  this GDS and the record of the top's figures are still to come.
+- Flat timing in ``bist`` and ``shift``, and the top's scan shift and
+  capture simulation, were still running when this record was written;
+  their results are not part of it.
+- The integration notes' figures name runs ``engine_slew`` and
+  ``top_lockups``; they were not regenerated from this build's hand-off.
+- The second invocation's ``steps.txt`` wall time and peak memory are not
+  a figure of ``make signoff`` alone: sign-off runs and flat timing were
+  started by hand beside it.
