@@ -92,9 +92,11 @@ in this session: the guides of the new nets come from an incremental
 global route that allows congestion, and those nets are long (the port
 net's two halves are about 77 um each).
 
-After this run the ECO also reroutes, on DRT-1231, the nets of the pins
-that the router names and tries again (commit 301db25); that path has not
-run yet.
+A retry that reroutes only the nets of the pins that the router names on
+DRT-1231 (as sign-off's manual describes for this kit) was written after
+this run and taken out again before it could run, so that the ECO stays
+the one that built the engine signed off below. It is left for a later
+run.
 
 Second invocation
 =================
