@@ -219,6 +219,10 @@ steps after it ran side by side::
 - ``make ir-bist``: engine 0.29% in ``func`` and ``bist``; top 0.51% in
   both, 0.80% for both levels together against 3% per rail.
 - ``make handoff``: 31 files in ``build/handoff/MANIFEST.tsv``.
+- ``make scan-sim SCAN_CAPTURE=1`` on the top with its engines: 28 chains,
+  38,772 flops, 1,383 to 1,385 a chain against 1,400; every chain shifts,
+  and the capture compare passes (28 passed, 0 failed, 34,143 bits
+  compared).
 - Flat timing, ``func`` at SS (run again by hand with one session at a
   time): setup +11.9 ps inside the engines and +469.7 ps across the
   boundary; hold +18.4 ps inside and +65.5 ps across.
@@ -238,9 +242,8 @@ Not run or not checked
 - The top's sign-off run of this build has no verdict (stopped by the
   out-of-memory killer, above), so the top's release run, ``levels`` on
   this GDS and the record of the top's figures are still to come.
-- Flat timing in ``bist`` and ``shift``, and the top's scan shift and
-  capture simulation, were still running when this record was written;
-  their results are not part of it.
+- Flat timing in ``bist`` and ``shift`` was still running when this
+  record was written; its results are not part of it.
 - The integration notes' figures name runs ``engine_slew`` and
   ``top_lockups``; they were not regenerated from this build's hand-off.
 - The second invocation's ``steps.txt`` wall time and peak memory are not
