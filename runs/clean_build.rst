@@ -219,6 +219,11 @@ steps after it ran side by side::
 - ``make ir-bist``: engine 0.29% in ``func`` and ``bist``; top 0.51% in
   both, 0.80% for both levels together against 3% per rail.
 - ``make handoff``: 31 files in ``build/handoff/MANIFEST.tsv``.
+- The second invocation ended after 10,183 s with "not signed off:
+  engine top flat_timing": the engine's run before its record was
+  written, the top's stopped run, and the first flat-timing step, which
+  was stopped by hand so that the top's run would not be stopped again.
+  Its peak memory in use, 48,316 MB, counts the runs started beside it.
 - ``make scan-sim SCAN_CAPTURE=1`` on the top with its engines: 28 chains,
   38,772 flops, 1,383 to 1,385 a chain against 1,400; every chain shifts,
   and the capture compare passes (28 passed, 0 failed, 34,143 bits
