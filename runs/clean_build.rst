@@ -221,8 +221,9 @@ steps after it ran side by side::
 - ``make handoff``: 31 files in ``build/handoff/MANIFEST.tsv``.
 - The second invocation ended after 10,183 s with "not signed off:
   engine top flat_timing": the engine's run before its record was
-  written, the top's stopped run, and the first flat-timing step, which
-  was stopped by hand so that the top's run would not be stopped again.
+  written, the top's stopped run, and its flat-timing step, which had
+  lost sessions to the out-of-memory killer beside the hand-started
+  flat-timing run and was then stopped by hand.
   Its peak memory in use, 48,316 MB, counts the runs started beside it.
 - ``make scan-sim SCAN_CAPTURE=1`` on the top with its engines: 28 chains,
   38,772 flops, 1,383 to 1,385 a chain against 1,400; every chain shifts,
