@@ -8,11 +8,12 @@
 # bist and flat timing; and the hand-off views with their manifest.
 #
 # Steps run side by side where the machine's 47 GB allow it. The engine's
-# detailed route (about 35 GB) runs with only the top's synthesis beside
-# it; the engine's sign-off run runs beside the top's stages up to global
-# route, and the top's detailed route (about 19 GB) starts only once it has
-# ended; the top's own checks wait for the top's sign-off run, whose
-# mutants take about 34 GB.
+# detailed route (about 37 GB) runs with only the top's synthesis beside
+# it; the engine's sign-off run (about 10 GB) runs beside the top's stages,
+# its detailed route (about 21 GB) included. The top's sign-off run runs
+# beside the top's scan and BIST simulations; flat timing (three sessions
+# of about 8.4 GB) waits for it to end, with IR in bist, the layout figures
+# and the hand-off views beside it.
 #
 # SIGNOFF_ARGS is given to both sign-off runs (default --release: nothing
 # may be open; empty, open items read OPEN). Each step's log, exit status,
@@ -78,27 +79,6 @@ step engine_flow "$make_cmd" LEVEL=engine final views || failed="$failed engine-
 wait $top_synth || failed="$failed top-synth"
 [ -z "$failed" ] || finish
 
-# 2. The engine's sign-off run beside the top's stages to global route.
-step engine_signoff signoff run signoff/ldpc_engine.toml $args -j "$jobs" &
-engine_signoff=$!
-step top_grt "$make_cmd" LEVEL=top grt || failed="$failed top-flow"
-wait $engine_signoff || failed="$failed engine"
-
-# 3. The top's route, ECO and GDS, the engine's scan run and the
-# four-state run beside it.
-step engine_scan "$make_cmd" LEVEL=engine scan-sim SCAN_CAPTURE=1 SCAN_DB=build/engine/final.odb &
-engine_scan=$!
-step four_state "$make_cmd" four-state &
-four_state=$!
-if [[ "$failed" != *top-flow* ]]; then
-  step top_flow "$make_cmd" LEVEL=top final || failed="$failed top-flow"
-fi
-wait $engine_scan || failed="$failed engine-scan"
-wait $four_state || failed="$failed four-state"
-[[ "$failed" != *top-flow* ]] || finish
-
-# 4. The top's sign-off run, then the checks on the top's final netlist.
-step top_signoff signoff run signoff/ldpc_decoder.toml $args -j "$jobs" || failed="$failed top"
 pids=()
 names=()
 run_bg() {
@@ -106,15 +86,37 @@ run_bg() {
   pids+=($!)
   names+=("$1")
 }
+wait_all() {
+  for i in "${!pids[@]}"; do
+    wait "${pids[$i]}" || failed="$failed ${names[$i]}"
+  done
+  pids=()
+  names=()
+}
+
+# 2. The engine's sign-off run beside the top's stages to GDS (route, ECO
+# and final), the engine's scan run and the four-state run.
+run_bg engine_signoff signoff run signoff/ldpc_engine.toml $args -j "$jobs"
+run_bg engine_scan "$make_cmd" LEVEL=engine scan-sim SCAN_CAPTURE=1 SCAN_DB=build/engine/final.odb
+run_bg four_state "$make_cmd" four-state
+step top_flow "$make_cmd" LEVEL=top final || failed="$failed top-flow"
+wait_all
+[[ "$failed" != *top-flow* ]] || finish
+
+# 3. The top's sign-off run (it reads the engine's verdict, so after the
+# engine's run), with the checks on the top's final netlist beside it.
+run_bg top_signoff signoff run signoff/ldpc_decoder.toml $args -j "$jobs"
 run_bg top_scan "$make_cmd" LEVEL=top scan-sim SCAN_CAPTURE=1 SCAN_DB=build/top/final.odb ENGINE_DB=build/engine/final.odb
 run_bg bist "$make_cmd" bist-sim
 run_bg scan_in_proof "$make_cmd" scan-in-proof
+wait_all
+
+# 4. Flat timing once the sign-off runs have ended, with IR in bist, the
+# layout figures and the hand-off views beside it.
+run_bg flat_timing "$make_cmd" -j3 flat-timing FLAT_STAGE=final
 run_bg engine_metrics "$make_cmd" LEVEL=engine metrics METRICS_STAGE=final
 run_bg top_metrics "$make_cmd" LEVEL=top metrics METRICS_STAGE=final
 run_bg ir_bist "$make_cmd" ir-bist METRICS_STAGE=final
-run_bg flat_timing "$make_cmd" -j3 flat-timing FLAT_STAGE=final
 run_bg handoff "$make_cmd" handoff
-for i in "${!pids[@]}"; do
-  wait "${pids[$i]}" || failed="$failed ${names[$i]}"
-done
+wait_all
 finish
