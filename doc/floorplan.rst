@@ -43,7 +43,7 @@ plan took about 26,000 cells and 4,500 um2 of cells and taps, and gave an
 outline of 160.272 x 146.88 um. The first synthesis of the full RTL gave about
 80,000 cells, and the placed engine filled 79% of that core, with a global
 route that overflowed in both bands and in the pin channels (run record
-``engine_first_place``). We therefore size the outline from the synthesized
+``engine_first_place``). The outline is therefore sized from the synthesized
 engine instead. With about 9,500 um2 of cells and taps after placement at the
 second synthesis, 52% of the core needed about 33,400 um2, and 191.808 x
 174.96 um was taken. That outline read 55.6% after placement repair and
@@ -123,7 +123,7 @@ Power
 M1 and M2 rails follow the rows and join M5 straps (0.12 um, 2.976 um pitch)
 through via stacks. Each memory is crossed by two to three strap pairs, which
 meet its M4 supply pins. The straps are the engine's supply pins for the top.
-We put no core straps on M4, because they would block the rails' via stacks
+There are no core straps on M4, because they would block the rails' via stacks
 and take east-west tracks from the logic.
 
 Top

@@ -71,8 +71,8 @@ control logic) and 19 of 30 (top, 12 of 20).
 Survivors
 =========
 
-We ran ``signoff run --only mutants -j 2`` on both levels again and worked
-through each survivor. The engine draw left five and the top draw four, one
+``signoff run --only mutants -j 2`` ran on both levels again, and each
+survivor was worked through. The engine draw left five and the top draw four, one
 of them in both. One survivor, a write in the last element of the march, is
 now caught. The other seven change nothing at the ports while the block is
 used as the specification allows, so no test can catch them.

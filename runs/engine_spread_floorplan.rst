@@ -3,8 +3,8 @@ Engine floorplan for routing, B1
 ==========================================
 
 The engine's first global route (run ``engine_global_route``) overflowed by
-52,690 after twenty rounds. We read the overflow report and the nets behind
-it, changed the floorplan in four steps, and judged each step by a global
+52,690 after twenty rounds. The overflow report and the nets behind it were
+read, the floorplan was changed in four steps, and each step was judged by a global
 route of the placed engine (``make route-check``, ten rounds, same
 netlist, seven threads). The winning floorplan then went on to the full
 flow.

@@ -8,7 +8,7 @@ METRICS_DIR := build/metrics
 METRICS_THREADS ?= 4
 METRICS_TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(METRICS_DIR)/runtime.txt
 
-.PHONY: metrics flat-timing flat-netlists ir-bist unit-cells pin-order
+.PHONY: metrics flat-timing flat-netlists ir-bist unit-cells pin-order doc-figures
 
 metrics:
 	@mkdir -p $(METRICS_DIR)
@@ -111,6 +111,18 @@ pin-order:
 	  --top-def $(PIN_ORDER_TOP_DEF) --run '$(PIN_ORDER_RUN)'
 	python3 flow/metrics/pin_order.py top $(PIN_ORDER_TOP_DEF) $(PIN_ORDER_DIR)/ldpc_decoder_pins.rst \
 	  --run '$(PIN_ORDER_RUN)'
+
+# INTEGRATION FIGURES
+# The integration notes' generated tables (doc/generated), from the sign-off
+# reports, budgets, IR and scan reports of a build that ran 'make signoff'.
+# FIGURES_RUN names the run in each table's header.
+FIGURES_BUILD ?= build
+FIGURES_DIR ?= doc/generated
+FIGURES_RUN ?= $(PIN_ORDER_RUN)
+.PHONY: doc-figures
+doc-figures:
+	@mkdir -p $(FIGURES_DIR)
+	python3 flow/handoff/figures.py $(FIGURES_BUILD) '$(FIGURES_RUN)' $(FIGURES_DIR)
 
 # ENGINE CONTEXT
 # The engines' port budgets as the routed top times them, one session for
