@@ -59,7 +59,7 @@ SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(TOP)_$(mode).sdc)
 OPENROAD := openroad -no_init -exit
 TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(B))/runtime.txt
 
-.PHONY: rc-fit synth floorplan pdn place resize cts grt route eco final abstract views handoff route-check early ci ci-verify ci-verify-engine ci-verify-top ci-layout ci-place check-constraints check-floorplan clean FORCE
+.PHONY: rc-fit synth floorplan pdn place resize cts grt route eco trim final abstract views handoff route-check early ci ci-verify ci-verify-engine ci-verify-top ci-layout ci-place check-constraints check-floorplan clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
@@ -91,9 +91,11 @@ $(B)/grt.stamp: $(B)/cts.odb flow/grt.tcl flow/platform.tcl flow/rc.tcl FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/route.stamp: $(B)/grt.odb flow/route.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(ROUTE_THREADS) $(ROUTE_ROUNDS))
-$(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/extract.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
+$(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/swaps.tcl flow/extract.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
 	$(call stamp,$(LEVEL) $(ROUTE_THREADS))
-$(B)/final.stamp: $(B)/eco.odb flow/final.tcl flow/platform.tcl flow/rc.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
+$(B)/trim.stamp: $(B)/eco.odb flow/trim.tcl flow/swaps.tcl flow/extract.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
+	$(call stamp,$(LEVEL) $(THREADS))
+$(B)/final.stamp: $(B)/trim.odb flow/final.tcl flow/platform.tcl flow/rc.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 
 # STAGES
@@ -120,6 +122,7 @@ cts: $(B)/cts.odb
 grt: $(B)/grt.odb
 route: $(B)/route.odb
 eco: $(B)/eco.odb
+trim: $(B)/trim.odb
 final: $(B)/final.gds
 
 $(B)/resize.odb: $(B)/resize.stamp
@@ -148,6 +151,12 @@ $(B)/route.odb: $(B)/route.stamp
 # threads.
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call TIMED,eco) env THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(B)/eco.log 2>&1 || { tail -20 $(B)/eco.log; exit 1; }
+
+# The trim stage repeats the ECO's setup and hold swaps on the ECO's
+# routed database, extracted afresh, since the ECO's reroute moves the
+# slack that its swaps were judged on. It moves no wire.
+$(B)/trim.odb: $(B)/trim.stamp
+	$(call TIMED,trim) $(OPENROAD) flow/trim.tcl > $(B)/trim.log 2>&1 || { tail -20 $(B)/trim.log; exit 1; }
 
 $(B)/final.odb: $(B)/final.stamp
 	$(call TIMED,final) $(OPENROAD) flow/final.tcl > $(B)/final.log 2>&1 || { tail -20 $(B)/final.log; exit 1; }

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $::env(OUT_DIR)/eco.odb
+read_db $::env(OUT_DIR)/trim.odb
 foreach lib [concat [corner_libs SS] $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
