@@ -2,17 +2,29 @@
 BIST and scan on the final netlists
 ==========================================
 
-These runs simulate the final netlists of runs ``engine_slew`` (engine)
-and ``top_lockups`` (top), written by the flow at commit fa07218 from the
-RTL of commit 492ac84; the figures of the runs before them, on the
-netlists of ``engine_eco`` and ``top_rebuild``, were the same. The full logs come from ``make bist-sim`` and ``make
-scan-sim`` in ``build/bist`` and ``build/scan``.
+These runs simulate the final netlists of run ``clean_signoff``: both
+levels built by ``make signoff`` from a clean checkout at commit b1417d3
+(RTL of commit df560dc). They are steps of that ``make signoff``, and the
+full logs are ``build/signoff_make/bist.log``, ``engine_scan.log`` and
+``top_scan.log``, with the simulations' own files in ``build/bist`` and
+``build/scan``. The engine netlist is the one whose sign-off run missed
+setup by 1.8 ps (review finding L11); these simulations have no cell
+delays, so that miss does not enter them. Chain lengths, cycle counts
+and read-backs equal those of the earlier runs on the netlists of
+``engine_slew`` and ``top_lockups``; the counts of unknown capture bits
+move with the netlist.
+
+The commands, as ``flow/signoff.sh`` gives them::
+
+    make bist-sim
+    make LEVEL=engine scan-sim SCAN_CAPTURE=1 SCAN_DB=build/engine/final.odb
+    make LEVEL=top scan-sim SCAN_CAPTURE=1 SCAN_DB=build/top/final.odb ENGINE_DB=build/engine/final.odb
 
 BIST
 ====
 
-``make bist-sim`` (``tests/bist``, 766 s beside the top's sign-off run,
-most of it the Verilator build, 3.3 GB peak)
+``make bist-sim`` (``tests/bist``, 858 s beside the top's sign-off run,
+most of it the Verilator build, 3.5 GB largest process)
 starts the march of all 108 memories through the ring, polls
 ``BIST_STATUS`` until the done bit shows, and reads back every engine's
 ``BIST_RESULT``. The second run sticks bit 17 of ``g_post[5]`` in
@@ -52,20 +64,21 @@ netlist's response, flop by flop. Bits that the synthesized netlist leaves
 unknown are counted, not compared; they are fed by the memories' capture
 registers, which are off the chains (review finding L4).
 
-Engine, ``build/engine/final.odb`` (389 s)::
+Engine, ``build/engine/final.odb`` (482 s, beside the engine's sign-off
+run and the top's stages)::
 
     7 chains, 8581 flops, shortest 1225, longest 1226
     LIMIT PASS: no chain over 1400 flops
     == shift with ring_late      7 of 7 PASS
     == shift with ring_early     7 of 7 PASS
     == capture
-    chain 0 length 1226 known 662 unknown 564 PASS
-    chain 1 length 1226 known 1215 unknown 11 PASS
-    chain 2 length 1226 known 1170 unknown 56 PASS
-    chain 3 length 1225 known 1165 unknown 60 PASS
-    chain 4 length 1226 known 1183 unknown 43 PASS
-    chain 5 length 1226 known 916 unknown 310 PASS
-    chain 6 length 1226 known 570 unknown 656 PASS
+    chain 0 length 1226 known 1202 unknown 24 PASS
+    chain 1 length 1226 known 1211 unknown 15 PASS
+    chain 2 length 1226 known 1173 unknown 53 PASS
+    chain 3 length 1225 known 1183 unknown 42 PASS
+    chain 4 length 1226 known 1199 unknown 27 PASS
+    chain 5 length 1226 known 977 unknown 249 PASS
+    chain 6 length 1226 known 1032 unknown 194 PASS
     SCAN SIM PASS
 
 The compare was seen to fail with one gate changed (``_125035_``, NOR2 to
@@ -73,19 +86,19 @@ OR2, ahead of ``bist_fail_reg``) in a copy of the engine netlist of run
 ``engine_closure``: ``chain 3 ... FAIL 1 bits wrong, first bist_fail_reg``.
 
 Top with the four engine netlists, ``build/top/final.odb`` and
-``build/engine/final.odb`` (2,371 s, the three simulations side by side,
-4.6 GB peak)::
+``build/engine/final.odb`` (3,007 s beside the top's sign-off run and the
+BIST simulation, 4.6 GB largest process)::
 
     28 chains, 38772 flops, shortest 1383, longest 1385
     LIMIT PASS: no chain over 1400 flops
     == shift with ring_late      28 passed, 0 failed
     == shift with ring_early     28 passed, 0 failed
     == capture
-    28 passed, 0 failed, 35188 bits compared, 3584 unknown in the reference
+    28 passed, 0 failed, 34143 bits compared, 4629 unknown in the reference
     SCAN CAPTURE PASS
     SCAN SIM PASS
 
-The unknown bits per chain run from 10 (chain 22) to 652 (chain 6); the
+The unknown bits per chain run from 14 (chain 22) to 742 (chain 20); the
 chains through each engine's posterior-memory write registers carry the
 most. The capture edge has ``ring_clk`` in phase with ``clk``; the runs
 with ``ring_clk`` 2.5 ns late and early are shift only.
