@@ -331,7 +331,8 @@ causes of the misses and for limits that no check reports.
        the count beside the coverage cost of C2.
      - cone count of the routed engine netlist
        (``flow/metrics/capture_cone.py``)
-     - 3,466 of 88,566 cells, 3.9 % (``engine_floorplan_route``)
+     - 3,466 of 88,566 cells, 3.9 % (``engine_floorplan_route``); 3,228
+       of 86,264, 3.74 % (``clean_signoff``)
    * - L5
      - A heavily corrupted hard read converges to another codeword with the
        fail flag clear, so wrong data leave as corrected. 91 of 8,900 model
@@ -350,13 +351,10 @@ causes of the misses and for limits that no check reports.
        after the engine's sign-off run) and writes each step's wall time
        and largest process and the machine's peak memory.
      - ``make signoff`` from a clean checkout
-     - open: the first run from a clean checkout at df560dc stopped in
-       the engine's ECO stage (finding L10); after the fix, the same
-       checkout's second ``make signoff`` went on from that stage; the
-       engine's release run passes once its figures are recorded, and
-       the top is routed with BIST, IR and flat timing in ``func``
-       passing, but its sign-off run was stopped by the out-of-memory
-       killer (``clean_build``); a run in one piece is still to come
+     - the first run from a clean checkout at df560dc stopped in the
+       engine's ECO stage (finding L10, ``clean_build``); at b1417d3
+       ``make signoff`` ran in one piece from a clean checkout, every
+       step to its end, in 5 h 18 min with a 38.1 GB largest process; it reads not signed off, on the engine's setup (finding L11) (``clean_signoff``)
    * - L7
      - The top's scan stitch ended the ring chain on a synchronizer's
        first stage, which then fed a lockup latch directly; the earlier
@@ -409,3 +407,19 @@ causes of the misses and for limits that no check reports.
        (``clean_build``); its incremental reroute stopped on a pin
        without access point (DRT-1231) and took the route-everything
        fallback, as the top's did
+   * - L11
+     - The clean build of b1417d3 read -1.8 ps of setup at SS on one
+       sorter endpoint in the engine's sign-off run (-1.768 ps), where the
+       ECO had judged its swaps at +6.4 ps: its incremental reroute
+       stopped on DRT-1231, and the fallback routed every net again after
+       the swaps. The same sources had given +11.9 ps in the clean build
+       of df560dc, whose global route after repair read +23.2 ps against
+       +38.6 ps now.
+     - serious
+     - A trim stage after the ECO extracts its routed database afresh and
+       repeats the setup and hold swaps, which move no wire.
+     - the trim stage on a copy of the build's ECO database, sign-off's
+       slack check; ``make signoff`` from a clean checkout
+     - open: on the copy, setup +21.2 ps and hold +0.23 ps, and sign-off's
+       slack check passes (``clean_signoff``); a clean ``make signoff``
+       with the stage is still to come

@@ -98,36 +98,22 @@ and makes the engines reload their configuration copies from the ring
 registers, which keep their values. ``ring_rst_n`` alone resets the ring
 registers of every node and not the core copies.
 
-Inside an engine the registers' mean clock arrival after its ``clk`` pin
-is the insertion delay that its timing views carry (runs ``engine_eco``
-and ``engine_slew``, sign-off's figures, equal in both):
+Clock insertion delays and skew
+-------------------------------
 
-.. list-table::
-   :header-rows: 1
+The mean clock arrival at the registers after the level's clock pin, at
+each corner, is the insertion delay that the level's timing views carry.
+The figures are sign-off's, from run ``clean_signoff``:
 
-   * - clock
-     - SS
-     - TT
-     - FF
-   * - ``clk``
-     - 359.6 ps
-     - 271.1 ps
-     - 221.7 ps
-   * - ``ring_clk``
-     - 99.4 ps
-     - 73.5 ps
-     - 59.1 ps
+.. include:: generated/clocks.rst
 
-The spread of the engine's register clock arrivals is 117.7 ps at SS, and
-its port registers lie within 46.4 ps of their mean. At the top the
-engines' ``clk`` pins are fed by a trunk of their own up the spine, ahead
-of the registers' tree, and a delay line of ten buffers between ``clk``
-and the registers' tree sets the top's registers late by about the
-engines' insertion delay, so that hold into and out of the engines is
-balanced at both corners. The top's own port registers sit at a mean of
-567.4 ps after its ``clk`` pin at SS, 428.8 ps at TT and 350.9 ps at FF,
-and its ``ring_clk`` port registers at 377.9, 291.4 and 242.9 ps (run
-``top_lockups``, sign-off's figures).
+At the top the engines' ``clk`` pins are fed by a trunk of their own up
+the spine, ahead of the registers' tree, and a delay line of ten buffers
+between ``clk`` and the registers' tree sets the top's registers late by
+about the engines' insertion delay, so that hold into and out of the
+engines is balanced at both corners. The chip's tree drives the block's
+``clk`` and ``ring_clk`` pins, and the block's own insertion delay above
+is what the chip's tree must allow for at the block's ports.
 
 Engine budgets
 ==============
@@ -148,127 +134,21 @@ the latest arrival or requirement at SS and the earliest at FF, the worst
 of the four copies. ``make handoff`` puts the result, as the engine's
 context SDC for each mode (``ldpc_engine_context_MODE.sdc``) and as
 ``engine_budgets.csv``, in the engine's folder. Figures of run
-``top_lockups`` (``make handoff``):
+``clean_signoff``:
 
-.. list-table::
-   :header-rows: 1
-
-   * - ports (``func``)
-     - direction
-     - latest at SS (ps)
-     - earliest at FF (ps)
-   * - ``ld_bist_start`` (1)
-     - input, ``clk``
-     - 496.1
-     - 218.1
-   * - ``ld_data`` (64)
-     - input, ``clk``
-     - 558.3
-     - 210.9
-   * - ``ld_first`` (1)
-     - input, ``clk``
-     - 525.7
-     - 222.8
-   * - ``ld_last`` (1)
-     - input, ``clk``
-     - 508.3
-     - 215.2
-   * - ``ld_soft`` (1)
-     - input, ``clk``
-     - 512.4
-     - 214.4
-   * - ``ld_tag`` (7)
-     - input, ``clk``
-     - 509.5
-     - 210.9
-   * - ``ld_valid`` (1)
-     - input, ``clk``
-     - 499.8
-     - 214.4
-   * - ``ring_in_data`` (16)
-     - input, ``ring_clk``
-     - 420.7
-     - 125.4
-   * - ``ring_in_rst_n`` (1)
-     - input, ``ring_clk``
-     - 527.4
-     - 149.0
-   * - ``ring_in_valid`` (1)
-     - input, ``ring_clk``
-     - 387.3
-     - 132.6
-   * - ``ring_out_data`` (16)
-     - output, ``ring_clk``
-     - 251.1
-     - -88.1
-   * - ``ring_out_rst_n`` (1)
-     - output, ``ring_clk``
-     - 206.8
-     - -49.6
-   * - ``ring_out_valid`` (1)
-     - output, ``ring_clk``
-     - 216.8
-     - -63.2
-   * - ``rst_n`` (1)
-     - input, ``clk``
-     - 503.5
-     - 216.2
-   * - ``rt_bist_done`` (1)
-     - output, ``clk``
-     - -183.6
-     - 213.6
-   * - ``rt_bist_fail`` (1)
-     - output, ``clk``
-     - -163.8
-     - 182.6
-   * - ``rt_credit`` (1)
-     - input, ``clk``
-     - 510.6
-     - 213.9
-   * - ``rt_data`` (64)
-     - output, ``clk``
-     - -90.8
-     - 181.2
-   * - ``rt_idle`` (1)
-     - output, ``clk``
-     - -193.2
-     - 205.4
-   * - ``rt_last`` (1)
-     - output, ``clk``
-     - -154.4
-     - 208.7
-   * - ``rt_status`` (16)
-     - output, ``clk``
-     - -129.9
-     - 197.2
-   * - ``rt_valid`` (1)
-     - output, ``clk``
-     - -232.2
-     - 217.5
-   * - ``scan_in`` (7)
-     - input, ``clk``
-     - 1118.8
-     - 709.9
-   * - ``scan_out`` (7)
-     - output, ``clk``
-     - -103.6
-     - 155.5
+.. include:: generated/budgets.rst
 
 An input's figure is its arrival after the engine's clock edge, and an
 output's latest figure is the part of the period that the top needs after
 the pin, so a negative one means the top captures more than a period after
-the engine's edge. Against the engine's own budgets (500 ps from a mean
-register arrival of 359.6 ps at SS, so 859.6 ps after the pin edge) the
-latest core input, ``ld_data`` at 558.3 ps, leaves about 301 ps. The top's
-registers run behind the engines' by the delay line, so their inputs
-arrive no earlier than 210.9 ps after the engine's edge at FF, and the
-outputs must hold for up to 217.5 ps. ``scan_in`` and ``scan_out``
-carry nothing in this mode; they are listed because the chains stay
-connected, and the top's SDC cuts setup from its lockup latches into
-``scan_in`` in ``func`` and ``bist`` (see the specification, Clocks and
-modes). 16
-pins, the test controls and the engine ID straps, have no path in this
-mode.
+the engine's edge. The top's registers run behind the engines' by the
+delay line, which is why the earliest input arrivals at FF sit about
+200 ps after the engine's edge. ``scan_in`` and ``scan_out`` carry
+nothing in this mode; they are listed because the chains stay connected,
+and the top's SDC cuts setup from its lockup latches into ``scan_in`` in
+``func`` and ``bist`` (see the specification, Clocks and modes). 16 pins,
+the test controls and the engine ID straps, have no path in this mode.
+``engine_budgets.csv`` holds the ``shift`` and ``bist`` rows as well.
 
 
 Ring programming and BIST
@@ -281,9 +161,10 @@ reads ``BIST_STATUS`` until bit 8 (all done) is set; bits 0 to 3 show each
 engine done, and bit 5 shows a failure. Each engine's ``BIST_RESULT``
 gives its done and fail bits and the index of the first failing memory.
 The march of all 108 memories takes 5,580 ``clk`` cycles from the start
-write to all done, against 6,000 (the sign-off bench and ``make bist-sim``
-on the final netlists, runs ``engine_slew``, ``top_lockups`` and
-``bist_scan``).
+write to all done, against 6,000: in the sign-off bench and in ``make
+bist-sim`` on the final netlist of the top with its engines, fault-free and
+with a planted memory fault that the read-back names by engine and memory
+(run ``clean_signoff``).
 
 Test
 ====
@@ -293,43 +174,69 @@ through a segment of top flops and then through engine chain ``k mod 7`` of
 ``u_engine_sw`` (chains 0 to 6), ``u_engine_nw`` (7 to 13), ``u_engine_se``
 (14 to 20) or ``u_engine_ne`` (21 to 27), and ends on a top flop near its
 scan output. The chains are stitched by the flow after placement, and no
-chain segment ends on a synchronizer's first stage. In the routed top of
-run ``top_lockups`` they hold 1,383 to 1,385 flops, 38,772 in
-all: 156 to 158 top flops, 1,225 or 1,226 engine flops and one tail flop.
-A lockup latch stands where a chain enters an engine and where it changes
-clock. The engines' read capture registers (1,664 in each engine) are plain
-flops, off the chains; the march test reads every word through them.
+chain segment ends on a synchronizer's first stage. A lockup latch stands
+where a chain enters an engine and where it changes clock. ``shift`` runs
+``clk`` at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+.. include:: generated/scan.rst
+
+``build/scan/top/chains.txt`` from ``make LEVEL=top scan-sim`` lists each
+chain's flops and latches in order. The engines' read capture registers
+(1,664 in each engine) are plain flops, off the chains; the march test
+reads every word through them (see Known limits).
 
 Power and IR drop
 =================
 
-Each engine draws 253.6 mW in ``func`` over the sign-off workload, 229.8 mW
-of it in its memories (sign-off's power figure, runs ``engine_eco`` and
-``engine_slew``), all on the single ``VDD`` and ``VSS`` rails. The block
-draws 1,024.5 mW in ``func`` over the same workload (runs ``top_rebuild``
-and ``top_lockups``), 1,014.5 mW of it in the four engines (run
-``top_rebuild``). Sign-off's static IR drop is 0.27% of the supply inside
-an engine. At the top, with the engines' currents spread over their supply
-pin pieces and one bump of each rail every 40 um, it is 0.48% (3.3 mV) on
-``VDD`` and 0.32% on ``VSS``, inside the top's 2.4% share (run
-``top_lockups``). The project's own static analysis in ``func`` and ``bist`` (``make
-ir-bist``, logic toggling at 20% and 25 or 27 memories of each engine
-active, a coarser activity than sign-off's workload) reads 0.27% inside an
-engine in both modes (engine 119 mW in ``func`` and 125 mW in ``bist``), and
-0.42% in ``func`` and 0.43% in ``bist`` at the top, 0.70% for both levels
-together against 3% per rail (runs ``engine_slew`` and ``top_lockups``).
+Sign-off's power is the sign-off workload in ``func`` at TT, and its static
+IR drop that of the same workload, with the engines' currents spread over
+their supply pin pieces at the top and one bump of each rail every 40 um.
+The project's own static analysis (``make ir-bist``) runs ``func`` and
+``bist`` with logic toggling at 20% and 25 or 27 memories of each engine
+active, a coarser activity than sign-off's workload. The block has a single
+``VDD`` and ``VSS``; the specification's 3% per rail is shared as 0.6%
+inside an engine and 2.4% at the top.
+
+.. include:: generated/power.rst
 
 Known limits
 ============
 
+Memory timing is an estimate
+----------------------------
+
+The memories have a typical view only, read at every corner with a 10%
+cell derate (both levels' SDC), so every slack that starts or ends at a
+memory pin is an estimate at SS and FF. Worst memory paths in the engine's
+sign-off run (``func``, run ``clean_signoff``):
+
+.. include:: generated/memory_paths.rst
+
+The engine's worst hold at FF is the memory read enable above, so the
+engine's hold margin at FF rests on the memory's typical hold figure.
+
+Capture registers off the scan chains
+-------------------------------------
+
+The engines' 1,664 read capture registers are plain flops (review finding
+C2), and scan capture loads them from the memories, whose words the
+patterns do not set. ``python3 flow/metrics/capture_cone.py`` on the final
+engine netlist of run ``clean_signoff`` finds 3,228 of its 86,264 standard
+cells (3.74%) fed only by capture registers, memory read data and
+constants: no scan pattern can set them, so stuck-at faults there are left
+to the march test and the functional patterns (review finding L4).
+
+Undetected miscorrection
+------------------------
+
 A codeword with many symbol errors can converge to another codeword. The
 block then sends it as corrected, with ``fail`` clear in ``dec_status``. The
 controller must run its own outer check on every codeword, such as a CRC
-over the decoded data, to catch these miscorrections.
+over the decoded data, to catch these miscorrections (review finding L5).
 
-We measured the rate on the reference model with hard reads, one flipped bit
-in each of the corrupted symbols, the default limits (three fast-mode and 20
-min-max iterations) and 8,900 random codewords. 91 of them were
+The rate was measured on the reference model with hard reads, one flipped
+bit in each of the corrupted symbols, the default limits (three fast-mode
+and 20 min-max iterations) and 8,900 random codewords. 91 of them were
 miscorrected. Selected rows:
 
 .. list-table::

@@ -59,8 +59,8 @@ step() {
 failed=""
 finish() {
   local verdicts=""
-  for level in ldpc_engine ldpc_decoder; do
-    verdicts="$verdicts $level: $(grep -h '^SIGNOFF ' "$out/${level#ldpc_}_signoff.log" 2>/dev/null | tail -1)"
+  for step_level in engine:ldpc_engine top:ldpc_decoder; do
+    verdicts="$verdicts ${step_level#*:}: $(grep -h '^SIGNOFF ' "$out/${step_level%%:*}_signoff.log" 2>/dev/null | tail -1)"
   done
   {
     echo "wall time $(( $(date +%s) - start )) s"

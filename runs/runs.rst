@@ -302,3 +302,14 @@ total. A dash is a figure that the run did not measure.
      - engine: sign-off DRC and routing pass; 42 router violations left
        by the ECO's reroute
      - 36,961 die
+   * - ``clean_signoff``
+     - both
+     - ``make signoff`` in one piece from a clean checkout at b1417d3:
+       every step ran; the engine's release run failed on setup (L11), the top's only on ``levels``; the trim stage mends the engine on a copy
+     - -1.8 engine, +75.3 top (sign-off, SS)
+     - -1.8 engine
+     - +0.23 engine, +0.26 top (sign-off, FF)
+     - 0
+     - sign-off DRC, LVS and routing pass at the engine and the top; the
+       engine's router counts 92 after the ECO's fallback route
+     - 36,961 and 174,220 die

@@ -77,6 +77,22 @@ def ps(value_ns):
     return f"{value_ns * 1000:.1f}"
 
 
+def func_port_skew(report, name):
+    """Worst clk port-register skew in func over the corners, from the clocks
+    check's items (the figure port_skew_ns also covers shift, whose bar is
+    looser)."""
+    values = []
+    for item in report.get("checks", {}).get("clocks", {}).get("items", []):
+        if item["name"] in (f"port_skew/func/{corner}/clk" for corner in CORNERS):
+            try:
+                values.append(float(item["text"].split()[0]))
+            except (ValueError, IndexError):
+                fail(f"the {name} report's item {item['name']} is unparsed: {item['text']!r}")
+    if len(values) != len(CORNERS):
+        fail(f"the {name} report has {len(values)} func clk port skew items, not {len(CORNERS)}")
+    return max(values)
+
+
 def clocks(engine, top, run):
     rows = []
     for level, report in (("engine", engine), ("top", top)):
@@ -88,7 +104,7 @@ def clocks(engine, top, run):
     text += "\n"
     for level, report in (("engine", engine), ("top", top)):
         text += (f"- {level}: register clock skew {ps(figure(report, level, 'clock_skew_ns'))} ps, port registers "
-                 f"within {ps(figure(report, level, 'port_skew_ns'))} ps of their mean, clock slew "
+                 f"within {ps(func_port_skew(report, level))} ps of their mean in func, clock slew "
                  f"{figure(report, level, 'clock_slew_ps'):.1f} ps at TT\n")
     return text
 

@@ -103,7 +103,7 @@ unit-cells:
 PIN_ORDER_ENGINE_DEF ?= build/engine/final.def
 PIN_ORDER_TOP_DEF ?= build/top/final.def
 PIN_ORDER_DIR ?= doc/pins
-PIN_ORDER_RUN ?= top_lockups
+PIN_ORDER_RUN ?= clean_signoff
 
 pin-order:
 	@mkdir -p $(PIN_ORDER_DIR)
