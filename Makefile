@@ -93,7 +93,7 @@ $(B)/route.stamp: $(B)/grt.odb flow/route.tcl flow/platform.tcl FORCE
 	$(call stamp,$(LEVEL) $(ROUTE_THREADS) $(ROUTE_ROUNDS))
 $(B)/eco.stamp: $(B)/route.odb flow/eco.tcl flow/swaps.tcl flow/extract.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
 	$(call stamp,$(LEVEL) $(ROUTE_THREADS))
-$(B)/trim.stamp: $(B)/eco.odb flow/trim.tcl flow/swaps.tcl flow/extract.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
+$(B)/trim.stamp: $(B)/eco.odb flow/trim.tcl flow/swaps.tcl flow/slew.tcl flow/extract.tcl flow/platform.tcl flow/rc.tcl $(SDC) $(BLOCK_LIBS) FORCE
 	$(call stamp,$(LEVEL) $(THREADS))
 $(B)/final.stamp: $(B)/trim.odb flow/final.tcl flow/platform.tcl flow/rc.tcl $(BLOCK_GDS_$(LEVEL)) FORCE
 	$(call stamp,$(LEVEL) $(THREADS))

@@ -365,11 +365,63 @@ if {[dict size $wire_bound] || [dict size $port_bound] || [llength $hold_inserts
   global_route -end_incremental -allow_congestion
 
   # A pin without an access point (DRT-1231) stops the router even on nets
-  # that the ECO did not touch. The fallback then routes every net again
-  # from the guides, about as long as the first detailed route.
-  if {[catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt \
-      -droute_end_iter $::env(ROUTE_ROUNDS) -verbose 1} message]} {
+  # that the ECO did not touch: g_lane[1].u_lane.record_line[613]_reg/SE in
+  # the clean builds of b1417d3 and 7e9da65. The router names the pin only
+  # in the log, so the stage reads its own log (ECO_LOG, by default
+  # eco.log beside the database) for the named pins, takes the wires off
+  # their nets as well, and runs the router again, at most three times. A
+  # run whose log names no new pin goes to the fallback, which routes every
+  # net again from the guides, about as long as the first detailed route,
+  # and moves the slack that the swaps above were judged on (review finding
+  # L11).
+  set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$::env(OUT_DIR)/eco.log"}]
+  set handled {}
+  set routed 0
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ROUNDS) -verbose 1} message]} {
+      set routed 1
+      break
+    }
     puts "ECO reroute stopped: $message"
+    if {$attempt == 3 || ![file readable $log]} {
+      puts "access retry: [expr {$attempt == 3 ? {three retries spent} : "log $log not readable"}]"
+      break
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set retry_nets {}
+    foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[dict exists $handled $pin]} {
+        continue
+      }
+      dict set handled $pin 1
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        puts "access retry: no instance for pin $pin"
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "access retry: no net on pin $pin"
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set retry_nets [$net getName] 1
+    }
+    if {![dict size $retry_nets]} {
+      puts "access retry: the log names no new pin"
+      break
+    }
+    puts "access retry [expr {$attempt + 1}]: nets rerouted as well: [join [dict keys $retry_nets] {, }]"
+  }
+  if {!$routed} {
+    puts "ECO reroute fallback: every net routed again"
     foreach net [$block getNets] {
       if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -27,7 +27,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 source $::env(FLOW_DIR)/swaps.tcl
-# The targets and the setup reserve of hold swaps are the ECO's.
+source $::env(FLOW_DIR)/slew.tcl
+# Slew first, since a faster driver moves setup and hold. The targets and
+# the setup reserve of hold swaps are the ECO's.
+puts "slew swaps: [trim_slew_rounds 300 320 3]"
 set setup_swaps [setup_swap_rounds 5 3]
 puts "setup swaps: $setup_swaps"
 lassign [hold_swap_rounds 5 30 3] hold_swaps tap_swaps
