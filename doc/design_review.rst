@@ -417,9 +417,21 @@ causes of the misses and for limits that no check reports.
        +38.6 ps now.
      - serious
      - A trim stage after the ECO extracts its routed database afresh and
-       repeats the setup and hold swaps, which move no wire.
+       repeats the slew, setup and hold swaps, which move no wire, with
+       memory clock branch swaps for memory inputs. The ECO reroutes the
+       nets of the pins that DRT-1231 names, at most three times, before
+       it falls back to routing every net.
      - the trim stage on a copy of the build's ECO database, sign-off's
-       slack check; ``make signoff`` from a clean checkout
+       slack check; ``make signoff`` from a clean checkout; the ECO with
+       the retry and the engine's whole sign-off run on a copy of a
+       clean build's routed engine
      - open: on the copy, setup +21.2 ps and hold +0.23 ps, and sign-off's
-       slack check passes (``clean_signoff``); a clean ``make signoff``
-       with the stage is still to come
+       slack check passes (``clean_signoff``); the clean build of
+       7e9da65 then missed hold by 0.5 ps at a memory read enable, and
+       with the branch swaps its sign-off run failed on slew alone
+       (330.2 ps) after another fallback route (``trim_signoff``); the
+       ECO's retry on a copy of that build routed with one retry, and the
+       engine's whole sign-off run with the release bars read SIGNOFF
+       PASS: setup +5.7 ps, hold +0.70 ps, worst slew 306.3 ps
+       (``trim_signoff``); a clean ``make
+       signoff`` with it is still to come

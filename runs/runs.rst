@@ -313,3 +313,19 @@ total. A dash is a figure that the run did not measure.
      - sign-off DRC, LVS and routing pass at the engine and the top; the
        engine's router counts 92 after the ECO's fallback route
      - 36,961 and 174,220 die
+   * - ``trim_signoff``
+     - both
+     - ``make signoff`` with the trim stage from a clean checkout at
+       7e9da65, stopped twice: the engine's hold missed at a memory read
+       enable (trim extraction), and after memory clock branch swaps
+       (0e89af8) its release run failed on slew alone; the ECO's access
+       retry (9f17278) on a copy of the routed engine reads SIGNOFF PASS
+       for the engine (setup +5.7, hold +0.70 ps); the top not signed
+       off
+     - +9.3 engine (sign-off, SS)
+     - 0.0
+     - +0.13 engine (sign-off, FF)
+     - 0
+     - engine: sign-off DRC, LVS and routing pass; slew 330.2 ps on one
+       net; the top was routed but not signed off
+     - 36,961 and 174,220 die
