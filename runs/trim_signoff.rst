@@ -224,7 +224,9 @@ nothing else running (22 min 57 s, 10.4 GB)::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Setup +5.65 ps at SS, hold +0.70 ps at FF, worst slew 306.3 ps at SS
+Setup +5.65 ps at SS, hold +0.70 ps at FF (``u_fast_update.decision5[9]_reg``
+to ``fast_decision[9]_reg``, two hold buffers in R already on the path),
+worst slew 306.3 ps at SS
 (``place15281/A``), clock slew 50.3 ps, port registers within 30.6 ps of
 their mean, static IR 0.33%, power 253.9 mW, cell area 11,191 um2, wire
 length 933,022 um, 73,310 synthesized and 86,264 placed standard cells.
