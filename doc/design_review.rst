@@ -332,7 +332,8 @@ causes of the misses and for limits that no check reports.
      - cone count of the routed engine netlist
        (``flow/metrics/capture_cone.py``)
      - 3,466 of 88,566 cells, 3.9 % (``engine_floorplan_route``); 3,228
-       of 86,264, 3.74 % (``clean_signoff``)
+       of 86,264, 3.74 % (``clean_signoff``); 3,235 of 86,165, 3.75 %
+       (``release_signoff``)
    * - L5
      - A heavily corrupted hard read converges to another codeword with the
        fail flag clear, so wrong data leave as corrected. 91 of 8,900 model
@@ -351,10 +352,16 @@ causes of the misses and for limits that no check reports.
        after the engine's sign-off run) and writes each step's wall time
        and largest process and the machine's peak memory.
      - ``make signoff`` from a clean checkout
-     - the first run from a clean checkout at df560dc stopped in the
-       engine's ECO stage (finding L10, ``clean_build``); at b1417d3
-       ``make signoff`` ran in one piece from a clean checkout, every
-       step to its end, in 5 h 18 min with a 38.1 GB largest process; it reads not signed off, on the engine's setup (finding L11) (``clean_signoff``)
+     - closed: at 63852b6 ``make signoff`` ran in one piece from a clean
+       checkout, every step passed, and both sign-off runs with the
+       release bars read SIGNOFF PASS, in 4 h 50 min with a 38.2 GB largest
+       process; the engine's detailed route ran with only the top's
+       synthesis beside it (``release_signoff``); before it, the first
+       run from a clean checkout at df560dc stopped in the engine's ECO
+       stage (finding L10, ``clean_build``), and at b1417d3 ``make
+       signoff`` ran every step to its end in 5 h 18 min but was not
+       signed off, on the engine's setup (finding L11)
+       (``clean_signoff``)
    * - L7
      - The top's scan stitch ended the ring chain on a synchronizer's
        first stage, which then fed a lockup latch directly; the earlier
@@ -425,13 +432,16 @@ causes of the misses and for limits that no check reports.
        slack check; ``make signoff`` from a clean checkout; the ECO with
        the retry and the engine's whole sign-off run on a copy of a
        clean build's routed engine
-     - open: on the copy, setup +21.2 ps and hold +0.23 ps, and sign-off's
-       slack check passes (``clean_signoff``); the clean build of
-       7e9da65 then missed hold by 0.5 ps at a memory read enable, and
-       with the branch swaps its sign-off run failed on slew alone
-       (330.2 ps) after another fallback route (``trim_signoff``); the
-       ECO's retry on a copy of that build routed with one retry, and the
-       engine's whole sign-off run with the release bars read SIGNOFF
-       PASS: setup +5.7 ps, hold +0.70 ps, worst slew 306.3 ps
-       (``trim_signoff``); a clean ``make
-       signoff`` with it is still to come
+     - closed: in the clean build of 63852b6 the ECO's reroute stopped
+       on DRT-1231 once more and routed with one retry and no fallback,
+       the trim stage's branch swaps took the memory read enable from
+       +2.1 to +5.8 ps, and the engine's sign-off run with the release
+       bars read SIGNOFF PASS: setup +7.8 ps, hold +5.8 ps, worst slew
+       302.0 ps (``release_signoff``); before it, the trim stage on a
+       copy gave setup +21.2 ps and hold +0.23 ps, and sign-off's slack
+       check passed (``clean_signoff``); the clean build of 7e9da65 then
+       missed hold by 0.5 ps at a memory read enable, and with the branch
+       swaps its sign-off run failed on slew alone (330.2 ps) after
+       another fallback route; the ECO's retry on a copy of that build
+       routed with one retry, and the engine's whole sign-off run read
+       SIGNOFF PASS: setup +5.7 ps, hold +0.70 ps (``trim_signoff``)

@@ -2,17 +2,16 @@
 BIST and scan on the final netlists
 ==========================================
 
-These runs simulate the final netlists of run ``clean_signoff``: both
-levels built by ``make signoff`` from a clean checkout at commit b1417d3
-(RTL of commit df560dc). They are steps of that ``make signoff``, and the
-full logs are ``build/signoff_make/bist.log``, ``engine_scan.log`` and
-``top_scan.log``, with the simulations' own files in ``build/bist`` and
-``build/scan``. The engine netlist is the one whose sign-off run missed
-setup by 1.8 ps (review finding L11); these simulations have no cell
-delays, so that miss does not enter them. Chain lengths, cycle counts
-and read-backs equal those of the earlier runs on the netlists of
-``engine_slew`` and ``top_lockups``; the counts of unknown capture bits
-move with the netlist.
+These runs simulate the final netlists of run ``release_signoff``: both
+levels built by ``make signoff`` from a clean checkout at commit 63852b6
+(RTL of commit df560dc), the build of release 1.0. They are steps of that
+``make signoff``, and the full logs are ``build/signoff_make/bist.log``,
+``engine_scan.log`` and ``top_scan.log``, with the simulations' own files
+in ``build/bist`` and ``build/scan``. Chain lengths, cycle counts,
+read-backs and the counts of unknown capture bits equal those of run
+``clean_signoff`` on its netlists, and the chain lengths, cycle counts
+and read-backs those of the earlier runs on the netlists of
+``engine_slew`` and ``top_lockups``.
 
 The commands, as ``flow/signoff.sh`` gives them::
 
@@ -23,8 +22,8 @@ The commands, as ``flow/signoff.sh`` gives them::
 BIST
 ====
 
-``make bist-sim`` (``tests/bist``, 858 s beside the top's sign-off run,
-most of it the Verilator build, 3.5 GB largest process)
+``make bist-sim`` (``tests/bist``, 693 s beside the top's sign-off run,
+most of it the Verilator build, 3.4 GB largest process)
 starts the march of all 108 memories through the ring, polls
 ``BIST_STATUS`` until the done bit shows, and reads back every engine's
 ``BIST_RESULT``. The second run sticks bit 17 of ``g_post[5]`` in
@@ -64,7 +63,7 @@ netlist's response, flop by flop. Bits that the synthesized netlist leaves
 unknown are counted, not compared; they are fed by the memories' capture
 registers, which are off the chains (review finding L4).
 
-Engine, ``build/engine/final.odb`` (482 s, beside the engine's sign-off
+Engine, ``build/engine/final.odb`` (402 s, beside the engine's sign-off
 run and the top's stages)::
 
     7 chains, 8581 flops, shortest 1225, longest 1226
@@ -86,7 +85,7 @@ OR2, ahead of ``bist_fail_reg``) in a copy of the engine netlist of run
 ``engine_closure``: ``chain 3 ... FAIL 1 bits wrong, first bist_fail_reg``.
 
 Top with the four engine netlists, ``build/top/final.odb`` and
-``build/engine/final.odb`` (3,007 s beside the top's sign-off run and the
+``build/engine/final.odb`` (2,206 s beside the top's sign-off run and the
 BIST simulation, 4.6 GB largest process)::
 
     28 chains, 38772 flops, shortest 1383, longest 1385

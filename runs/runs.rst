@@ -329,3 +329,15 @@ total. A dash is a figure that the run did not measure.
      - engine: sign-off DRC, LVS and routing pass; slew 330.2 ps on one
        net; the top was routed but not signed off
      - 36,961 and 174,220 die
+   * - ``release_signoff``
+     - both
+     - ``make signoff`` in one piece from a clean checkout at 63852b6,
+       every step passed in 4 h 50 min; both release runs read SIGNOFF
+       PASS; release 1.0
+     - +7.8 engine, +58.1 top (sign-off, SS)
+     - 0.0
+     - +5.8 engine, +3.2 top (sign-off, FF)
+     - 0
+     - sign-off DRC, LVS and routing pass at both levels; the engine's
+       router counts 42 after the ECO's reroute with one access retry
+     - 36,961 and 174,220 die
