@@ -95,7 +95,9 @@ First review
      - Scan ports get 400 ps in ``func`` and ``bist``, ``rst_n`` a maximum
        delay with the hold check cut.
      - ``signoff run --early`` in CI on every mode
-     - early checks pass on both levels in CI
+     - early checks pass on both levels in CI; sign-off's sdc and
+       constrained checks pass on every mode at both levels
+       (``release_signoff``)
    * - B1
      - East-west wires run only in the bands between memory rows, about 750
        tracks a band against about 890 nets if the lanes sat in the east
@@ -342,7 +344,9 @@ causes of the misses and for limits that no check reports.
      - No RTL change. The integration notes require an outer check, such as
        a CRC over the decoded data, in the controller.
      - reference model (``model/miscorrection.py``)
-     - measured in the model only
+     - measured in the model only: 91 of 8,900 codewords, up to 4.0 %
+       at 16 symbol errors (``python3 model/miscorrection.py``, fixed
+       seed; integration notes, Undetected miscorrection)
    * - L6
      - ``make signoff`` has never run in one piece: every run so far ran
        its steps one by one, so a new user's first build is untried.
