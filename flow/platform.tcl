@@ -45,10 +45,11 @@ proc block_libs {corner} {
 }
 
 # The flow times the functional and BIST requests to the memories together,
-# and leaves the test controls free so that shift paths get hold repair.
-# Sign-off holds each of them by case analysis in its own mode.
-# The test controls change only at shift's 100 MHz, so their own setup
-# paths are left to sign-off's shift mode.
+# and leaves the test controls free so that shift paths and scan_en's paths
+# get hold repair. The controls change only at shift's 100 MHz, so their
+# setup is cut here. Sign-off's shift mode times scan_en in full, and holds
+# it at 0 in func and bist. test_mode is set before a test and held by case
+# analysis in every mode, so its own paths are timed in none.
 proc read_flow_constraints {} {
   read_sdc $::env(SDC_DIR)/$::env(TOP)_func.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]

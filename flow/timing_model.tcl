@@ -26,6 +26,13 @@ foreach line [split $text "\n"] {
 close $stripped
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $plain_sdc
+
+# SCAN ENABLE
+# The view carries scan_en's setup and hold to the SE pins, which the top's
+# shift mode times, and no arcs from scan_in, whose paths into the engine are
+# timed flat.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_in*]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -50,7 +50,7 @@ reason = "the asynchronous reset pin enters only the reset synchronizer"
 scheme = "qualified"
 from = ["u_dispatcher.g_bist[*].fail_reg"]
 to = ["u_ring_master.status_fail[*]_reg"]
-reason = "each engine's BIST fail flag holds from the end of its march, and the ring side loads it once the done flag has passed its synchronizer"
+reason = "each engine's BIST fail flag changes only at the clock edge at which its done rises and holds until that engine's next march ends, so it is steady whenever the synchronized done is high, which is when the ring side loads it"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,7 +38,7 @@ reason = "handshake and flag bits between the core clock and the ring clock, eac
 scheme = "qualified"
 from = ["bist_fail_memory[*]_reg", "bist_fail_reg"]
 to = ["u_ring_node.bist_result[*]_reg"]
-reason = "the BIST result holds from the end of the march, and the ring side loads it once the done flag has passed its synchronizer"
+reason = "the BIST fail flag and failing memory change only at the clock edge at which done rises and hold until the next march ends, so they are steady whenever the synchronized done is high, which is when the ring side loads them"
 
 [[crossing]]
 scheme = "qualified"

@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift holds the scan enable high and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Shift opens every clock gate and leaves scan_en free, so that its paths to
+# the SE pins are timed with the shift and capture paths, at 100 MHz.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -151,6 +151,20 @@ foreach {check delay} $checks {
   report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pins} -digits 1 > [file rootname $::env(FLAT_REPORT)]_${check}.rpt
 }
+
+# SCAN ENABLE
+# Shift leaves scan_en free: its worst paths to the SE pins of both levels.
+if {$mode eq "shift"} {
+  foreach {check delay} $checks {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+      error "scan_en has no $check path"
+    }
+    set worst [lindex $paths 0]
+    figure scan_en_${check}_wns_ps [format %.1f [get_property $worst slack]] 0
+    figure scan_en_${check}_end [get_full_name [get_property $worst endpoint]]
+  }
+}
 close $report
 
 if {[llength $misses]} {

@@ -193,26 +193,43 @@ module ldpc_bist (
     end
   end
 
+  // The march keeps its first mismatch in found and found_memory. fail and
+  // fail_memory take the march's result at the clock edge at which done
+  // rises, and keep it until the next march ends: a start and rst_n clear
+  // only done. So the result is steady while done is high and for as long
+  // after done falls as the ring side takes to see it fall.
+  logic       found;
+  logic [4:0] found_memory;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      fail <= 1'b0;
-      fail_memory <= 5'd0;
+      found <= 1'b0;
+      found_memory <= 5'd0;
     end else if (start && !busy) begin
       busy <= 1'b1;
       done <= 1'b0;
-      fail <= 1'b0;
-      fail_memory <= 5'd0;
+      found <= 1'b0;
+      found_memory <= 5'd0;
     end else begin
-      if (!fail && (mismatch != '0)) begin
-        fail <= 1'b1;
-        fail_memory <= first_mismatch;
+      if (!found && (mismatch != '0)) begin
+        found <= 1'b1;
+        found_memory <= first_mismatch;
       end
       if (mismatch_last) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
+    end
+  end
+
+  // No reset: the ring side reads fail and fail_memory only while its
+  // synchronized done is high, and done rises with their first load.
+  always_ff @(posedge clk) begin
+    if (rst_n && mismatch_last) begin
+      fail <= found || (mismatch != '0);
+      fail_memory <= found ? found_memory : first_mismatch;
     end
   end
 

@@ -187,13 +187,18 @@ module ldpc_dispatcher (
   // BIST SEQUENCE
   // A start while an engine's march runs is remembered, and the engine is
   // started again when that march ends, because an engine takes a start only
-  // while idle.
+  // while idle. fail takes the engine's result at the clock edge at which
+  // done rises, and keeps it until the next march ends: a start and rst_n
+  // clear only done. So fail is steady while done is high and for as long
+  // after done falls as the ring side takes to see it fall.
   for (genvar engine = 0; engine < 4; engine++) begin : g_bist
     logic [1:0] state;
     logic       again;
     logic       done;
     logic       fail;
+    logic       finish;
 
+    assign finish = (state == BIST_RUN) && engine_bist_done[engine] && !again && !bist_start;
     assign bist_busy[engine] = state != BIST_IDLE;
     assign load_bist_start[engine] = (state == BIST_WAIT) && free[engine];
     assign bist_done[engine] = done;
@@ -204,11 +209,9 @@ module ldpc_dispatcher (
         state <= BIST_IDLE;
         again <= 1'b0;
         done <= 1'b0;
-        fail <= 1'b0;
       end else begin
         if (bist_start) begin
           done <= 1'b0;
-          fail <= 1'b0;
         end
         case (state)
           BIST_IDLE: begin
@@ -237,13 +240,20 @@ module ldpc_dispatcher (
               end else begin
                 state <= BIST_IDLE;
                 done <= 1'b1;
-                fail <= engine_bist_fail[engine];
               end
             end else if (bist_start) begin
               again <= 1'b1;
             end
           end
         endcase
+      end
+    end
+
+    // No reset: the ring side reads fail only while its synchronized done
+    // is high, and done rises with fail's first load.
+    always_ff @(posedge clk) begin
+      if (rst_n && finish) begin
+        fail <= engine_bist_fail[engine];
       end
     end
   end
