@@ -77,7 +77,8 @@ Constraints
 ===========
 
 Each level has one SDC per mode in ``flow/constraints``: ``func``, ``shift``
-(``scan_en`` and ``test_mode`` held at 1) and ``bist``. Times are in ps and
+(``test_mode`` held at 1 and ``scan_en`` free, so that its paths to every SE
+pin are timed with the shift and capture paths) and ``bist``. Times are in ps and
 loads in fF. The port budgets are the specification's: 400 ps in and 550 ps
 out on channel and corrected data, 500 ps each way on the passing bus, 4 ns
 on the ring, 400 ps on scan ports in ``func`` and ``bist`` and 4 ns on every
@@ -90,13 +91,16 @@ Clocks and resets
 asynchronous to ``clk``. Both enter on the die's edge and are buffered
 inside the block, so the chip's tree drives one pin each. ``rst_n`` must be
 low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles. At power-up, ``rst_n`` must rise at least 16
-``ring_clk`` cycles after ``ring_rst_n`` is first asserted, so that the
-engines load the reset values of their configuration. ``rst_n`` alone
-resets the core logic of the top and the engines, drops codewords in flight
-and makes the engines reload their configuration copies from the ring
-registers, which keep their values. ``ring_rst_n`` alone resets the ring
-registers of every node and not the core copies.
+``ring_clk`` cycles. Whenever both resets are asserted, power-up included,
+``rst_n`` must rise at least 16 ``ring_clk`` cycles after ``ring_rst_n`` is
+asserted, so that the engines load the reset values of their configuration.
+``rst_n`` alone resets the core logic of the top and the engines, drops
+codewords in flight and makes the core reload its configuration copies
+from CONTROL and LIMITS on the ring, which keep their values.
+``ring_rst_n`` alone resets CONTROL and LIMITS in every node and not the
+core copies. BIST_STATUS and BIST_RESULT show the engines' BIST state in the
+core, so ``rst_n`` clears them, also after a finished march, and
+``ring_rst_n`` does not.
 
 Clock insertion delays and skew
 -------------------------------
@@ -157,14 +161,14 @@ Ring programming and BIST
 After both resets the controller reads each node's ID register (the top is
 node 0, the engines nodes 4 to 7), writes the configuration registers it
 needs, and starts BIST by writing bit 0 of the top's ``CONTROL``. It then
-reads ``BIST_STATUS`` until bit 8 (all done) is set; bits 0 to 3 show each
-engine done, and bit 5 shows a failure. Each engine's ``BIST_RESULT``
-gives its done and fail bits and the index of the first failing memory.
-The march of all 108 memories takes 5,580 ``clk`` cycles from the start
-write to all done, against 6,000: in the sign-off bench and in ``make
-bist-sim`` on the final netlist of the top with its engines, fault-free and
-with a planted memory fault that the read-back names by engine and memory
-(run ``release_signoff``).
+reads ``BIST_STATUS`` until bit 8 (all done) is set. Bits 0 to 3 show each
+engine done, and bits 4 to 7 show which engines failed. Each engine's
+``BIST_RESULT`` gives its done and fail bits and the index of the first
+failing memory. The march of all 108 memories takes 5,580 ``clk`` cycles
+from the start write to all done, against 6,000: in the sign-off bench and
+in ``make bist-sim`` on the final netlist of the top with its engines,
+fault-free and with a planted memory fault that the read-back names by
+engine and memory (run ``release_signoff``).
 
 Test
 ====
@@ -176,7 +180,8 @@ through a segment of top flops and then through engine chain ``k mod 7`` of
 scan output. The chains are stitched by the flow after placement, and no
 chain segment ends on a synchronizer's first stage. A lockup latch stands
 where a chain enters an engine and where it changes clock. ``shift`` runs
-``clk`` at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+``clk`` at 10 ns with ``test_mode`` at 1, and ``scan_en`` at 1 while the
+chains shift and at 0 for a capture cycle.
 
 .. include:: generated/scan.rst
 

@@ -4,7 +4,7 @@ Marigold-LDPC decoder block: interface
 
 This is what the controller sees at the ports of ``ldpc_decoder`` and what an
 engine sees at the ports of ``ldpc_engine``. Every rule that a testbench needs
-is here. The decoding itself is in the specification (``doc/specification.rst``).
+is here. The decoding itself is in the specification.
 
 All ports of the top are synchronous to ``clk`` except the ring ports, which
 are synchronous to ``ring_clk``, and ``rst_n``, which is asserted
@@ -154,10 +154,10 @@ Channel streams
 A codeword on channel N is a run of beats from a beat with ``chanN_first``
 to a beat with ``chanN_last``: 144 beats for a hard read, 288 for a soft read
 (``chanN_soft`` high with ``chanN_first``). Beats are taken when
-``chanN_valid`` and ``chanN_ready`` are both high. ``valid`` may have gaps,
-which hold the engine and cost throughput. The sequencer is expected to send
-a codeword's beats back to back once started, and the throughput figure is
-measured so.
+``chanN_valid`` and ``chanN_ready`` are both high, and ``chanN_valid`` may
+fall again without a transfer. ``valid`` may have gaps, which hold the engine
+and cost throughput. The sequencer is expected to send a codeword's beats
+back to back once started, and the throughput figure is measured so.
 
 - Between codewords, a beat without ``chanN_first`` is taken and dropped.
   After ``rst_n`` this discards the rest of a codeword that was cut off.
@@ -170,10 +170,11 @@ measured so.
 - Each channel numbers its codewords 0, 1, 2, ... 63, 0, ... in arrival
   order, from 0 after ``rst_n``. The number is in ``dec_status[6:1]``.
 - When both channels wait for the only free engine, they are served in turn
-  (round-robin, channel 0 first after reset). The priority changes after
-  every cycle in which exactly one channel is granted. With two free engines
-  both channels start at once, and the channel with priority takes the engine
-  of lower number. Free engines are taken lowest number first.
+  (round-robin, channel 0 first after reset). After every cycle in which
+  exactly one channel is granted, the other channel has priority. With two
+  free engines both channels start at once, and the channel with priority
+  takes the engine of lower number. Free engines are taken lowest number
+  first.
 - Every beat up to ``chanN_last`` goes to the engine, so a codeword of wrong
   length is not cut by the top. A waiting codeword can have up to four beats
   taken into its stream FIFO before ``chanN_ready`` falls.
@@ -184,12 +185,14 @@ Corrected stream
 ================
 
 Each codeword leaves as 128 beats on ``dec_``, beat ``r`` carrying row ``r``,
-with ``dec_last`` on beat 127 and the status on every beat. Beats of one
-codeword are never interleaved with another's. Codewords leave in the order
-in which their engines finish; when several are ready, engines are served
-round-robin in the order sw, nw, se, ne. ``dec_valid`` stays high until the
-beat is taken, and ``dec_data``, ``dec_status`` and ``dec_last`` do not
-change while ``dec_valid`` is high and ``dec_ready`` low.
+with ``dec_last`` on beat 127 and the status on every beat. A codeword's 128
+beats stay together. Once the last beat of a codeword has left its return
+buffer, the first engine after the one served last, in the order sw, nw, se,
+ne (sw after reset), that has a codeword waiting is served. A codeword waits
+once its first beat is in its engine's return buffer, so codewords need not
+leave in the order in which their engines finished. ``dec_valid`` stays high
+until the beat is taken, and ``dec_data``, ``dec_status`` and ``dec_last``
+do not change while ``dec_valid`` is high and ``dec_ready`` low.
 
 ``dec_status``:
 
@@ -240,7 +243,8 @@ A packet is two beats with ``ring_in_valid`` high in consecutive cycles:
      - 1 read, 0 write
    * - header
      - 14:12
-     - node: 0 top, 4 + engine number for an engine, 3 every engine (write only)
+     - node: 0 top, 4 + engine number for an engine, 3 every engine (write
+       only, a read returns zero)
    * - header
      - 11:8
      - 0
@@ -266,7 +270,8 @@ beat. Between packets, ``ring_out_valid`` is low.
   zero, and a write to it has no effect.
 - A packet that is in flight when ``ring_rst_n`` is asserted is dropped. The
   pins never show a cut packet. ``ring_out_valid`` stays low from the third
-  edge of ``ring_rst_n`` until the reset has gone round the ring.
+  ``ring_clk`` edge at which ``ring_rst_n`` is sampled low until the reset has
+  gone round the ring.
 
 Top node registers (node 0):
 
@@ -292,7 +297,7 @@ Top node registers (node 0):
    * - 0x02
      - BIST_STATUS
      - read
-     - 0
+     - 0 after ``rst_n``
      - [3:0] done per engine, [7:4] fail per engine, [8] all four done
 
 Engine node registers (node 4 + engine number, or 3 for all engines):
@@ -308,8 +313,8 @@ Engine node registers (node 4 + engine number, or 3 for all engines):
    * - 0x00
      - ID
      - read
-     - engine number in [1:0], ``LANES`` in [6:4]
-     -
+     - constant
+     - [1:0] engine number, [6:4] ``LANES``
    * - 0x01
      - LIMITS
      - write, read
@@ -318,21 +323,29 @@ Engine node registers (node 4 + engine number, or 3 for all engines):
    * - 0x02
      - BIST_RESULT
      - read
-     - 0
+     - 0 after ``rst_n``
      - [0] done, [1] fail, [6:2] first failing memory (0 to 17 posterior,
        18 to 26 message)
+
+Bits not listed read as zero. Writes to them and to read-only registers have
+no effect. BIST_STATUS and BIST_RESULT show the engines' BIST state in the
+core, so ``rst_n`` clears them, also after a finished march, and
+``ring_rst_n`` does not. They read the core's state again once the ring reset
+has passed, but a read that starts in the first two ``ring_clk`` cycles after
+``ring_rst_n`` rises can return zero.
 
 Configuration
 -------------
 
 Each register that the core uses (CONTROL[1], LIMITS) has a copy in the core
 domain. When a ring write to it ends, the ring node starts a request and
-acknowledge handshake that loads the copy. The copy is loaded within 10 ``ring_clk``
-cycles after the write packet leaves ``ring_out``. An engine samples its LIMITS copy
-when a codeword starts, so a write during traffic applies to the next
-codeword the engine starts and never to one in flight. A write that ends
-while an earlier load is still in its handshake is loaded after it. Writing
-CONTROL[0] with 1 sends a start command through a handshake of its own.
+acknowledge handshake that loads the copy. The copy is loaded within 10
+``ring_clk`` cycles after the write packet leaves ``ring_out``. An engine
+samples its LIMITS copy when the codeword's first beat reaches the engine, so
+a write during traffic applies to the next codeword the engine starts and
+never to one in flight. A write that ends while an earlier load is still in
+its handshake is loaded after it. Writing CONTROL[0] with 1 sends a start
+command through a handshake of its own.
 
 After ``rst_n`` ends, the core asks for a reload of every copy, and engines
 take no codeword until their copies are loaded, so the configuration read
@@ -348,12 +361,15 @@ dispatcher until the march is done. A codeword that arrives meanwhile waits at
 its stream, and a codeword in flight is finished first. BIST_STATUS and each
 engine's BIST_RESULT read zero from the start write on and are set when the
 march ends. A start written while an earlier start is still crossing into the
-core, or while the core is in reset, is delivered afterwards. A start written
-while an engine's march is running is kept, and that engine runs a second
-march once the first ends. BIST_STATUS and that engine's BIST_RESULT then
-read zero until the second march ends. With several memories failing in
-one cycle, the lowest index is reported, and the index reads zero when the
-march passes.
+core, or while the core is in reset, is delivered afterwards. A start still
+crossing into the core when ``rst_n`` falls either runs after the reset or is
+stopped by it, as any BIST during ``rst_n`` is. Starts that reach the core
+while an engine's march runs give that engine one more march after it,
+however many there are. BIST_STATUS reads zero until that march ends, and so
+does the engine's BIST_RESULT, except that it can show the earlier march's
+result for one ``ring_clk`` cycle between the two. With several memories
+failing in one cycle, the lowest index is reported, and the index reads zero
+when the march passes.
 Dispatch resumes when all four engines are done, unless CONTROL[1] holds it.
 From the start command in an idle block to the last engine's done is at most
 6,000 ``clk`` cycles.
@@ -371,15 +387,15 @@ numbers restart at 0. While the reset is in effect and until the block is
 ready again, ``chanN_ready`` and ``dec_valid`` are low. The first beat
 offered after ``rst_n`` rises is taken as soon as ``chanN_ready`` rises.
 
-``ring_rst_n`` low for at least 4 ``ring_clk`` cycles resets the ring
-registers of all nodes to the values above, and not their core copies. A
-packet that starts in the first ``ring_clk`` cycle after ``ring_rst_n`` rises
-is handled.
+``ring_rst_n`` low for at least 4 ``ring_clk`` cycles resets CONTROL and
+every LIMITS to the values above, and not their core copies. A packet that
+starts in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is handled.
 
-At power-up the ring registers are undefined until ``ring_rst_n`` reaches
-them, and a ring reset alone does not reload the core copies. ``rst_n`` must
-therefore rise at least 16 ``ring_clk`` cycles after ``ring_rst_n`` is first
-asserted, so that the reload after the core reset reads the reset values.
+A ring reset alone does not reload the core copies, and the reload after a
+core reset reads the ring registers as it finds them. Whenever both resets
+are asserted, power-up included, ``rst_n`` must rise at least 16 ``ring_clk``
+cycles after ``ring_rst_n`` is asserted. Otherwise a copy may keep its value
+from before the ring reset, or an undefined one at power-up.
 
 Engine ports
 ============
@@ -493,11 +509,15 @@ Load bus
 The top sends a codeword to an engine only while the engine's ``rt_idle`` is
 high, and ``rt_idle`` falls within two cycles of the first beat. An engine
 gets no new codeword or BIST start until the last beat of its previous
-codeword has left the top's return buffer. ``ld_bist_start`` is sent only
-while ``rt_idle`` is high, and the top then waits for ``rt_bist_done`` to fall
-and rise again. The engine
-takes a beat in every cycle with ``ld_valid`` high. ``ld_tag`` and
-``ld_soft`` are valid with ``ld_first``.
+codeword has left the top's return buffer. ``rt_idle`` is high again at the
+latest in the cycle in which the last beat of a fast-mode codeword
+(``mode = 0``) leaves that buffer, at most 107 cycles (109 - ``LANES``) after
+that of a min-max codeword, and at most 108 cycles after that of a codeword
+of wrong length. The longer times are spent turning the syndrome rings back
+to rotation 0 and clearing them. ``ld_bist_start`` is sent only while
+``rt_idle`` is high, and the top then waits for ``rt_bist_done`` to fall and
+rise again. The engine takes a beat in every cycle with ``ld_valid`` high.
+``ld_tag`` and ``ld_soft`` are valid with ``ld_first``.
 
 Return bus
 ----------
@@ -518,7 +538,8 @@ Requests that meet
    * - both channels wait for one free engine
      - round-robin between channels, channel 0 first after reset
    * - several engines have a codeword to return
-     - round-robin sw, nw, se, ne; a codeword's 128 beats stay together
+     - the next waiting engine after the one served last, as under Corrected
+       stream
    * - a ring write to LIMITS during traffic
      - codewords already started keep the old limits; the next start uses
        the new copy once its handshake is done

@@ -11,9 +11,9 @@ the block has 108. It runs at 1.0 GHz on ASAP7 at the slow corner (SS, 0.63 V,
 
 This document is the specification that the reference model, the RTL, the
 testbench and the flow are built from. Ports, protocols and registers are in
-the interface description (``doc/interface.rst``). Where this document and the
-reference model disagree, the disagreement is a bug in one of them and is fixed
-before either is used as a reference.
+the interface description. Where this document and the reference model
+disagree, the disagreement is a bug in one of them and is fixed before either
+is used as a reference.
 
 Code
 ====
@@ -209,8 +209,9 @@ Load
 A load writes every posterior vector, writes every message half-word with a
 zero message and the decision (``b``), and computes the 256 syndromes of the
 decisions. A soft read rewrites the posterior vectors a second time. A
-codeword whose beat count is wrong (``ld_last`` on a beat other than 144 or
-288, or 144 or 288 beats without ``ld_last``) is not decoded. It is
+codeword whose beat count is wrong (``ld_last`` on a beat other than 144 for
+a hard read or 288 for a soft read, or that many beats without ``ld_last``)
+is not decoded. It is
 returned with status ``fail = 1``, ``mode = 0``, ``iterations = 0``, and its
 data beats are not specified.
 
@@ -527,12 +528,25 @@ source on each of 256 registers. The syndrome unit instead keeps each layer
 as a register ring of 128 4-bit entries that rotates by one entry each time
 the schedule moves on one row (load and fast mode) or by ``LANES`` entries a
 slot (min-max). A visit then reads and writes the syndrome at a position that
-depends only on its column, its layer and its pipeline delay. Every mode
-leaves the rings at rotation 0 when it ends, because each covers 128 rows or
-checks. The loader assembles the decisions of a row before applying them,
-since a load beat spans two rows. The zero test is an OR tree of two pipeline
-stages. This structure needs ``LANES`` to divide 128, which limits it to 2 and
-4 of the accepted range.
+depends only on its column, its layer and its pipeline delay. The loader
+assembles the decisions of a row before applying them, since a load beat
+spans two rows. The zero test is an OR tree of two pipeline stages. This
+structure needs ``LANES`` to divide 128, which limits it to 2 and 4 of the
+accepted range.
+
+A load, a fast-mode iteration and a min-max layer each cover 128 rows or
+checks and leave the rings at rotation 0. Min-max that converges part way
+through a layer, and a load cut short by ``ld_last``, can leave them at
+another rotation ``R`` (a multiple of ``LANES`` in min-max). When a codeword
+ends, the unit turns the rings on to rotation 0 and then runs one lap that
+feeds zeros in, alongside the unload. The clear takes 128 cycles from
+rotation 0 and ``256 - R`` cycles otherwise, and the engine is idle again
+when both are over. From the cycle in which decoding ends, the last beat
+leaves the top's return buffer at least 150 cycles later, since the eight
+credits come back over a nine-cycle loop. After a clear from rotation 0 the
+unload ends last. After one from rotation ``R``, ``rt_idle`` rises
+``259 - R`` cycles after decoding ends, at most ``109 - R`` after the last
+beat left. This gives the bounds in the interface description (Load bus).
 
 Codeword schedule
 -----------------
@@ -569,7 +583,8 @@ Top level
   register stage in the spine beside its engine's pins.
 - A return arbiter, round-robin over engines, that keeps the 128 beats of a
   codeword together, and the corrected stream ``dec_`` with the status on
-  every beat. Codewords leave in completion order.
+  every beat. The order is given in the interface description (Corrected
+  stream).
 - The passing bus ``bm_wr_in`` to ``bm_wr_out``: exactly two register stages,
   no reset, no enable, bit order kept.
 - The ring master node and the ring route: west pins, top node,
@@ -597,8 +612,10 @@ Clocks and modes
      - 10 ns in every mode
      - asynchronous to ``clk`` in ``func`` and ``bist``
 
-The modes are ``func``, ``shift`` (``scan_en = 1``, ``test_mode = 1``) and
-``bist`` (both 0, BIST paths to the memories timed at 1 GHz). Timing is
+The modes are ``func`` (``scan_en = 0``, ``test_mode = 0``), ``shift``
+(``test_mode = 1`` and ``scan_en`` free, so that shift, capture and
+``scan_en`` itself are timed at 100 MHz) and ``bist`` (both 0, BIST paths to
+the memories timed at 1 GHz). Timing is
 signed off at SS (0.63 V, 100 C) for setup and hold and at FF (0.77 V, 0 C)
 for hold, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The memory has
 a typical view only, so it gets a 10% derate and every figure that rests on
@@ -628,12 +645,12 @@ Resets
    * - ``rst_n``
      - asserted asynchronously at the pin, synchronized to ``clk``
      - 16 ``clk`` cycles
-     - all core logic of the top and the engines; not the ring registers
+     - all core logic of the top and the engines, but not CONTROL and LIMITS
    * - ``ring_rst_n``
      - synchronous to ``ring_clk``, registered at the pin, carried around
        the ring one register a node
      - 4 ``ring_clk`` cycles
-     - the ring registers of every node; not their core-domain copies
+     - CONTROL and LIMITS in every node, but not their core-domain copies
 
 ``rst_n`` alone cuts off every codeword in flight in both directions.
 ``dec_valid`` can drop without ``dec_last``, and sequence numbers restart at
@@ -642,12 +659,14 @@ Resets
 is low and ``dec_valid`` is low. When ``rst_n`` ends, every engine asks its
 ring node to reload its core-domain copies and takes no codeword until they
 are loaded, so a core reset alone keeps the configuration that the ring reads
-back. A ``rst_n`` during BIST stops it and clears its result.
+back. A ``rst_n`` during BIST stops it. BIST_STATUS and BIST_RESULT show the
+engines' BIST state in the core, so ``rst_n`` clears them, also after a
+finished march, and ``ring_rst_n`` does not.
 
-``ring_rst_n`` alone resets the ring registers, which then hold their reset
-values, and leaves the core copies as they were. A ring packet that starts in
-the first ``ring_clk`` cycle after ``ring_rst_n`` ends is handled, because
-the reset travels ahead of it through the nodes.
+``ring_rst_n`` alone resets CONTROL and LIMITS and leaves the core copies as
+they were. A ring packet that starts in the first ``ring_clk`` cycle after
+``ring_rst_n`` ends is handled, because the reset travels ahead of it through
+the nodes.
 
 BIST
 ====
