@@ -149,9 +149,18 @@ module ldpc_decoder_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // A test can move ring_clk against clk by stretching one low phase.
+  real ring_slip = 0.0;
+
   initial begin
     #3.7;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+      if (!ring_clk && ring_slip > 0.0) begin
+        #(ring_slip);
+        ring_slip = 0.0;
+      end
+    end
   end
 
   longint cycle = 0;
@@ -1476,17 +1485,19 @@ module ldpc_decoder_tb;
     ring_await(ring_head(1'b0, NODE_TOP, REG_CONTROL), sent, data, done_clk);
   endtask
 
-  task automatic check_bist_result(input int bad_engine, input int bad_memory, input int other_engine = -1, input int other_memory = 0);
-    logic [3:0]  failed;
-    failed = '0;
-    if (bad_engine >= 0) failed[bad_engine] = 1'b1;
-    if (other_engine >= 0) failed[other_engine] = 1'b1;
-    expect_register(NODE_TOP, REG_BIST_STATUS, {7'b0, 1'b1, failed, 4'hF}, "BIST_STATUS");
-    for (int engine = 0; engine < 4; engine++) begin
-      if (engine == bad_engine) expect_register(4 + engine, REG_BIST_RESULT, 16'({5'(bad_memory), 2'b11}), "BIST_RESULT");
-      else if (engine == other_engine) expect_register(4 + engine, REG_BIST_RESULT, 16'({5'(other_memory), 2'b11}), "BIST_RESULT");
-      else expect_register(4 + engine, REG_BIST_RESULT, 16'h0001, "BIST_RESULT");
-    end
+  // BIST_RESULT bits of each engine after a march, and the registers that show them
+  logic [6:0] bist_expected [4] = '{7'h01, 7'h01, 7'h01, 7'h01};
+
+  function automatic logic [15:0] march_result(input int node);
+    logic [3:0] failed;
+    if (node >= 4) return 16'(bist_expected[node - 4]);
+    for (int engine = 0; engine < 4; engine++) failed[engine] = bist_expected[engine][1];
+    return {7'b0, 1'b1, failed, 4'hF};
+  endfunction
+
+  task automatic check_bist_result();
+    expect_register(NODE_TOP, REG_BIST_STATUS, march_result(NODE_TOP), "BIST_STATUS");
+    for (int engine = 0; engine < 4; engine++) expect_register(4 + engine, REG_BIST_RESULT, march_result(4 + engine), "BIST_RESULT");
     expect_register(NODE_TOP, REG_CONTROL, 16'h0000, "CONTROL after BIST");
   endtask
 
@@ -1558,7 +1569,7 @@ module ldpc_decoder_tb;
     // Idle block
     for (int engine = 0; engine < 4; engine++) expect_register(4 + engine, REG_BIST_RESULT, 16'h0000, "BIST_RESULT before BIST");
     idle_bist(cycles);
-    check_bist_result(-1, 0);
+    check_bist_result();
     $display("FIGURE bist_cycles %0d", cycles);
 
     // Mid-traffic
@@ -1567,7 +1578,7 @@ module ldpc_decoder_tb;
     start_bist(start_clk);
     poll_bist(40000, done_clk, status, last_busy);
     wait_idle(40000, "BIST in traffic");
-    check_bist_result(-1, 0);
+    check_bist_result();
     for (int index = 0; index < record_count; index++) begin
       if (records[index].first_cycle > start_clk + 100 && records[index].return_cycle >= 0 && records[index].return_cycle < last_busy) begin
         check_failed($sformatf("channel %0d codeword %0d taken during BIST returned before BIST was done",
@@ -1595,29 +1606,173 @@ module ldpc_decoder_tb;
       end
     join
     poll_bist(20000, done_clk, status, last_busy);
-    check_bist_result(-1, 0);
+    check_bist_result();
+  endtask
+
+  // READS AROUND A START OR A CORE RESET
+  // A train is a list of packets driven back to back, each followed by its
+  // idle beats. Near a start write or a core reset, a read of BIST_STATUS or
+  // BIST_RESULT must give the whole result of the march that ended, or zero.
+  // Once a register has read zero it stays zero, and reads that enter after
+  // clear_edge must be zero.
+  typedef struct {
+    logic [15:0] header;
+    logic [15:0] data;
+    int          idle;
+    longint      sent;
+  } packet_t;
+
+  packet_t train [$];
+
+  task automatic train_add(input logic [15:0] header, input logic [15:0] data, input int idle);
+    packet_t packet;
+    packet.header = header;
+    packet.data = data;
+    packet.idle = idle;
+    packet.sent = -1;
+    train.push_back(packet);
+  endtask
+
+  task automatic train_reads(input int nodes [$]);
+    foreach (nodes[index]) train_add(ring_head(1'b1, nodes[index], REG_BIST_STATUS), 16'h0000, 1);
+  endtask
+
+  // ring_drive itself leaves one idle beat.
+  task automatic train_drive();
+    longint sent_clk;
+    foreach (train[index]) begin
+      ring_drive(train[index].header, train[index].data, train[index].sent, sent_clk);
+      repeat (train[index].idle - 1) @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic train_judge(input longint event_edge, input longint clear_edge, input string what);
+    logic [15:0] data;
+    longint      done_clk;
+    bit          zero_seen [8];
+    for (int node = 0; node < 8; node++) zero_seen[node] = 1'b0;
+    foreach (train[index]) begin
+      automatic logic [15:0] header = train[index].header;
+      automatic int          node = int'(header[14:12]);
+      automatic longint      offset = train[index].sent - event_edge;
+      ring_await(header, train[index].sent, data, done_clk);
+      if (verbose) $display("%s: header %h at %0d ring cycles returned %h", what, header, offset, data);
+      if (!header[15]) begin
+        if (data !== train[index].data) check_failed($sformatf("%s: write %h returned data %h", what, header, data));
+      end else if (data !== march_result(node) && data !== 16'h0000) begin
+        check_failed($sformatf("%s: read of node %0d at %0d ring cycles returned %h, expected %h or 0000", what, node, offset, data,
+                               march_result(node)));
+      end else if (data !== 16'h0000 && zero_seen[node]) begin
+        check_failed($sformatf("%s: read of node %0d at %0d ring cycles returned %h after an earlier read of 0000", what, node, offset,
+                               data));
+      end else if (data !== 16'h0000 && train[index].sent > clear_edge) begin
+        check_failed($sformatf("%s: read of node %0d at %0d ring cycles returned %h, expected 0000", what, node, offset, data));
+      end
+      if (header[15] && data === 16'h0000) zero_seen[node] = 1'b1;
+    end
+  endtask
+
+  // Reads of the nodes ahead, the start write gap ring cycles after the
+  // last of them, and reads of the nodes behind, which must all be zero.
+  // slip_ns moves ring_clk against clk slip_edge ring cycles after the start
+  // header, while the start crosses into the core.
+  task automatic start_behind_reads(input int ahead [$], input int gap, input int behind [$], input real slip_ns, input int slip_edge,
+                                    input string what);
+    int          start;
+    longint      done_clk;
+    longint      last_busy;
+    logic [15:0] status;
+    train.delete();
+    train_reads(ahead);
+    train[train.size() - 1].idle = gap - 2;
+    start = train.size();
+    train_add(ring_head(1'b0, NODE_TOP, REG_CONTROL), 16'h0001, 1);
+    train_reads(behind);
+    fork
+      train_drive();
+      begin
+        wait (train[start].sent >= 0);
+        repeat (slip_edge) @(posedge ring_clk);
+        ring_slip = slip_ns;
+      end
+    join
+    train_judge(train[start].sent, train[start].sent, what);
+    poll_bist(20000, done_clk, status, last_busy);
+    check_bist_result();
+  endtask
+
+  // Reads of the nodes back to back, with rst_n falling clk_cycles after
+  // ring edge fall_edge of the train. Reads that enter CONFIG_SETTLE ring
+  // cycles after rst_n rises must be zero.
+  task automatic reset_under_reads(input int nodes [$], input int fall_edge, input int clk_cycles, input string what);
+    longint fall_ring;
+    longint rise_ring;
+    train.delete();
+    train_reads(nodes);
+    fork
+      train_drive();
+      begin
+        repeat (fall_edge) @(posedge ring_clk);
+        repeat (clk_cycles) @(posedge clk);
+        fork
+          core_reset(RESET_CYCLES, 1'b0, 1'b0);
+          begin
+            @(negedge rst_n);
+            fall_ring = ring_cycle;
+            @(posedge rst_n);
+            rise_ring = ring_cycle;
+          end
+        join
+      end
+    join
+    train_judge(fall_ring, rise_ring + CONFIG_SETTLE, what);
   endtask
 
   // Engines not named by +fault_engine must pass. A disturb fault from an
   // even row (+disturb_mem) escapes March C-, which writes 0 over 0 only in
   // its first element and there writes the next row after it.
   task automatic test_bist_fault();
-    longint cycles;
-    int     bad_engine;
-    int     bad_memory;
-    int     other_engine;
-    int     other_memory;
-    bad_engine = -1;
-    bad_memory = 0;
-    other_engine = -1;
-    other_memory = 0;
-    if (!$value$plusargs("fault_engine=%d", bad_engine) || !$value$plusargs("fault_memory=%d", bad_memory)) begin
+    longint      cycles;
+    int          engines [3];
+    int          memories [3];
+    int          alternate [$];
+    longint      start_clk;
+    longint      done_clk;
+    longint      last_busy;
+    logic [15:0] status;
+    for (int pair = 0; pair < 3; pair++) begin
+      engines[pair] = -1;
+      memories[pair] = 0;
+    end
+    if (!$value$plusargs("fault_engine=%d", engines[0]) || !$value$plusargs("fault_memory=%d", memories[0])) begin
       check_failed("bist fault run without +fault_engine and +fault_memory");
     end
-    void'($value$plusargs("fault_engine2=%d", other_engine));
-    void'($value$plusargs("fault_memory2=%d", other_memory));
+    void'($value$plusargs("fault_engine2=%d", engines[1]));
+    void'($value$plusargs("fault_memory2=%d", memories[1]));
+    void'($value$plusargs("fault_engine3=%d", engines[2]));
+    void'($value$plusargs("fault_memory3=%d", memories[2]));
+    for (int pair = 0; pair < 3; pair++) begin
+      if (engines[pair] >= 0) bist_expected[engines[pair]] = {5'(memories[pair]), 2'b11};
+    end
     idle_bist(cycles);
-    check_bist_result(bad_engine, bad_memory, other_engine, other_memory);
+    check_bist_result();
+
+    // Start behind reads, the far engines read last
+    start_behind_reads('{0, 4, 5, 6, 7}, 3, '{7, 6, 5, 4, 0}, 0.0, 0, "start 3 ring cycles behind reads");
+    start_behind_reads('{0, 4, 5, 7, 6, 7}, 4, '{6, 7, 0, 5, 4}, 6.4, 3, "start 4 ring cycles behind reads");
+
+    // Core reset under reads. Each node is read every six ring cycles and
+    // the fall moves by two, so that over the three falls BIST_STATUS is read
+    // at every even offset from the fall and node 7 at every odd one.
+    for (int index = 0; index < 12; index++) alternate.push_back((index % 2 == 0) ? NODE_TOP : 7);
+    for (int round = 0; round < 3; round++) begin
+      reset_under_reads(alternate, 12 + 2 * round, 1 + 3 * round, $sformatf("core reset %0d under reads", round));
+      if (round < 2) begin
+        start_bist(start_clk);
+        poll_bist(20000, done_clk, status, last_busy);
+        check_bist_result();
+      end
+    end
   endtask
 
   // MAIN
