@@ -8,7 +8,7 @@ METRICS_DIR := build/metrics
 METRICS_THREADS ?= 4
 METRICS_TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(METRICS_DIR)/runtime.txt
 
-.PHONY: metrics flat-timing flat-netlists ir-bist unit-cells pin-order doc-figures
+.PHONY: metrics scan-enable flat-timing flat-netlists ir-bist unit-cells pin-order doc-figures
 
 metrics:
 	@mkdir -p $(METRICS_DIR)
@@ -61,6 +61,28 @@ flat-timing-%: $(FLAT_NETLISTS)
 	$(call METRICS_TIMED,flat_$*) sta -no_init -exit flow/metrics/flat_timing.tcl \
 	  > $(METRICS_DIR)/flat_$*.log 2>&1; echo $$? > $(METRICS_DIR)/flat_$*.status; \
 	cat $(METRICS_DIR)/flat_$*.rpt; grep -E '^(MISS|Error)' $(METRICS_DIR)/flat_$*.log; true
+
+# SCAN ENABLE
+# Each level's final netlist and extraction in its shift SDC, one session for
+# each corner: every scan flop's SE pin (and at the top each engine's
+# scan_en) must be timed from scan_en, without a miss.
+SCAN_ENABLE_SDC_DIR ?= $(SDC_DIR)
+SCAN_ENABLE_SESSIONS := $(foreach level,engine top,$(foreach corner,SS FF,scan-enable-$(level)-$(corner)))
+
+scan-enable: $(SCAN_ENABLE_SESSIONS)
+	@for session in $(SCAN_ENABLE_SESSIONS:scan-enable-%=%); do \
+	  test "$$(cat $(METRICS_DIR)/scan_enable_$$session.status 2>/dev/null)" = 0 || { echo "scan enable $$session failed"; failed=1; }; \
+	done; test -z "$$failed"
+
+scan-enable-%:
+	@mkdir -p $(METRICS_DIR)
+	@rm -f $(METRICS_DIR)/scan_enable_$*.status $(METRICS_DIR)/scan_enable_$*.rpt
+	LEVEL=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC_DIR)/$(TOP_$(word 1,$(subst -, ,$*)))_shift.sdc \
+	SCAN_ENABLE_REPORT=$(METRICS_DIR)/scan_enable_$*.rpt \
+	$(call METRICS_TIMED,scan_enable_$*) sta -no_init -exit flow/metrics/scan_enable.tcl \
+	  > $(METRICS_DIR)/scan_enable_$*.log 2>&1; echo $$? > $(METRICS_DIR)/scan_enable_$*.status; \
+	cat $(METRICS_DIR)/scan_enable_$*.rpt; grep -E '^(MISS|Error)' $(METRICS_DIR)/scan_enable_$*.log; true
 
 flat-netlists: flat-netlist-engine flat-netlist-top
 
