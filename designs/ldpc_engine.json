@@ -78,7 +78,7 @@
       "+test=reset_core +seed=2",
       "+test=reset_ring +seed=1",
       "+test=bist +seed=1",
-      "+test=bist_fault +stuck_mem=u_engine_nw,g_post[5]. +stuck_bit=17 +stuck_value=1 +fault_engine=1 +fault_memory=5 +couple_mem=u_engine_se,g_msg[3]. +couple_row=5 +couple_bit=40 +fault_engine2=2 +fault_memory2=21 +disturb_mem=u_engine_sw,g_post[12]. +disturb_row=64 +disturb_bit=33"
+      "+test=bist_fault +stuck_mem=u_engine_n,g_post[5]. +stuck_bit=17 +stuck_value=1 +fault_engine=1 +fault_memory=5 +fault_engine3=3 +fault_memory3=5 +couple_mem=u_engine_se,g_msg[3]. +couple_row=5 +couple_bit=40 +fault_engine2=2 +fault_memory2=21 +disturb_mem=u_engine_sw,g_post[12]. +disturb_row=64 +disturb_bit=33"
     ]
   },
   "spec": "doc/specification.rst",
