@@ -42,9 +42,13 @@ report_worst_slack -min -digits 1
 # at both corners as well, with 10 ps for the 4 to 6 ps that flat timing
 # reads worse inside a block and the 6.5 ps that extraction lost against
 # the clock tree stage.
+# In the engine, nets of more than 20 loads came out of detailed routing
+# with slews up to 2.8 times this estimate (95th percentile 1.6, against
+# 1.25 for smaller nets), so they get at most 20 loads a driver here.
 if {$::env(TOP) eq "ldpc_decoder"} {
   repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 100
 } else {
+  set_max_fanout 20 [current_design]
   repair_design -slew_margin 30 -cap_margin 20
 }
 repair_timing -setup -setup_margin 65
