@@ -44,7 +44,8 @@ report_worst_slack -min -digits 1
 # the clock tree stage.
 # In the engine, nets of more than 20 loads came out of detailed routing
 # with slews up to 2.8 times this estimate (95th percentile 1.6, against
-# 1.25 for smaller nets), so they get at most 20 loads a driver here.
+# 1.25 for smaller nets): the limit of 20 loads a driver that the resize
+# stage sets holds here too.
 if {$::env(TOP) eq "ldpc_decoder"} {
   repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 100
 } else {

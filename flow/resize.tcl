@@ -25,10 +25,16 @@ puts "port buffers: [buffer_ports]"
 # the engines' ring ports came out of routing at 380 to 460 ps of slew with
 # estimates inside the limit (run engine_eco), so long nets are cut there
 # regardless of the estimate.
+# In the engine, nets of more than 20 loads came out of detailed routing
+# with slews up to 2.8 times their global-route estimate (run
+# bist_mend_build), so they get at most 20 loads a driver here, where
+# buffering is cheap and the clock tree and the later repairs see it. The
+# global-route stage keeps the same limit.
 estimate_parasitics -placement
 if {$::env(TOP) eq "ldpc_decoder"} {
   repair_design -max_wire_length 100
 } else {
+  set_max_fanout 20 [current_design]
   repair_design
 }
 detailed_placement
