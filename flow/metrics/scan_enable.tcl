@@ -39,6 +39,11 @@ link_design $top
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
+# test_mode reaches only the clock gates' SE pins, and OpenSTA passes no
+# clock edge through a gate whose SE is held at 1, which would leave the
+# registers behind the gates (the engines' syndrome rings) untimed here. It
+# is left free, so that their clocks pass the gates as they do in shift.
+unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
 # SE PINS
