@@ -16,16 +16,16 @@ ldpc_decoder,timed_endpoints,29370
 ldpc_decoder,wire_length_um,328864
 ldpc_engine,bench_bist_cycles,5580
 ldpc_engine,bench_cycles_per_four_codewords,834
-ldpc_engine,cell_area_um2,11180
+ldpc_engine,cell_area_um2,11055.6
 ldpc_engine,core_area_um2,36743.5
 ldpc_engine,die_area_um2,36960.9
 ldpc_engine,excepted_endpoints,124
-ldpc_engine,exceptions,24
-ldpc_engine,hold_slack_ns,0.001463
+ldpc_engine,exceptions,23
+ldpc_engine,hold_slack_ns,0.004692
 ldpc_engine,max_delays_ns,11
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,253.885
-ldpc_engine,setup_slack_ns,0.011925
-ldpc_engine,synth_cells,73310
-ldpc_engine,timed_endpoints,65004
-ldpc_engine,wire_length_um,932414
+ldpc_engine,power_mw,253.753
+ldpc_engine,setup_slack_ns,0.016223
+ldpc_engine,synth_cells,73564
+ldpc_engine,timed_endpoints,73627
+ldpc_engine,wire_length_um,886228
