@@ -77,6 +77,16 @@ if {$clocks eq "propagated"} {
   error "FLAT_CLOCKS is $clocks, expected propagated or ideal"
 }
 read_sdc $sdc
+# In shift, test_mode reaches only the clock gates' SE pins, and OpenSTA
+# passes no clock edge through a gate whose SE is held at 1, which would
+# leave the registers behind the gates untimed (the syndrome rings, 1,024
+# registers in each engine). It is left free, so that their clocks pass the
+# gates as they do in shift; it is held at 1 through shift and capture, so
+# its own paths are not timed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -154,8 +164,30 @@ foreach {check delay} $checks {
 
 # SCAN ENABLE
 # Shift leaves scan_en free: its worst paths to the SE pins of both levels.
+# Every scan flop's SE pin must have a finite slack.
 if {$mode eq "shift"} {
+  set enable_pins {}
+  foreach pin [get_pins -hierarchical -filter "lib_pin_name==SE"] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend enable_pins $pin
+    }
+  }
+  if {![llength $enable_pins]} {
+    error "no scan flop SE pins"
+  }
+  figure scan_en_pins [llength $enable_pins]
   foreach {check delay} $checks {
+    set untimed 0
+    foreach pin $enable_pins {
+      set slack [get_property $pin slack_$delay]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        incr untimed
+      }
+    }
+    figure scan_en_${check}_untimed $untimed
+    if {$untimed} {
+      lappend misses "$untimed SE pins without $check timing"
+    }
     set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1]
     if {![llength $paths]} {
       error "scan_en has no $check path"
