@@ -14,12 +14,17 @@ read_corners
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/rc.tcl
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# The parasitics are read ahead of the constraints: the SDC sets the port
+# budgets against the register nearest the mean clock arrival, measured
+# when it is read. Read before the wires, the top's trim stage took another
+# register than sign-off's, and read +5.8 ps of hold from dec_ready where
+# sign-off read -0.7 ps (run bist_mend_release).
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(OUT_DIR)/eco_route.spef
 }
+read_flow_constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -27,8 +27,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT_DIR)/final.spef
 
 set ::clock_tree_built 1
-read_flow_constraints
+# Parasitics ahead of the constraints, as in the ECO stage.
 read_spef $::env(OUT_DIR)/final.spef
+read_flow_constraints
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -18,11 +18,12 @@ read_corners
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/rc.tcl
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+# Parasitics ahead of the constraints, as in the ECO stage.
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
+read_flow_constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
