@@ -119,7 +119,10 @@ if {[llength $ring_lockups]} {
   set_max_delay 10000 -ignore_clock_latency -from $ring_lockups -to [get_clocks clk]
   set_false_path -hold -from $ring_lockups -to [get_clocks clk]
 }
-if {[llength $core_lockups]} {
+# The engines' timing views have no arcs from scan_in (they are written
+# with scan_in held at 0), so the core lockups' paths into the engines
+# exist only where the engines are linked as netlists, in flat timing.
+if {[llength $core_lockups] && [llength [get_cells -quiet u_engine_sw/*]]} {
   set_max_delay 10000 -ignore_clock_latency -from $core_lockups -to [get_clocks ring_clk]
   set_false_path -hold -from $core_lockups -to [get_clocks ring_clk]
   # The core lockups' paths to clk are inside one clock: each latch opens
