@@ -58,11 +58,11 @@ from = ["u_ring_master.transfer_reg"]
 to = ["dispatch_hold_reg"]
 reason = "the ring loads its transfer register as it raises copy_ack, and the core loads dispatch_hold from it only once copy_ack has passed its synchronizer, while the transfer register holds"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_engine_ne.scan_in", "u_engine_nw.scan_in", "u_engine_se.scan_in", "u_engine_sw.scan_in"]
-reason = "lockup latches into the engines' scan chain 3, whose first flops are on the ring clock; the path carries data only in shift, where both clocks come from the tester at 100 MHz"
+# The lockup latches' paths into the engines' scan chain 3, whose first
+# flops are on the ring clock, pass through the engines' scan_in pins, from
+# which the engines' timing views have no arcs; this check sees no crossing
+# there. They carry data only in shift, where both clocks come from the
+# tester at 100 MHz, and flat timing times them in that mode.
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_engine_*/scan_in*" = 0 }
