@@ -2,18 +2,15 @@
 BIST and scan on the final netlists
 ==========================================
 
-These runs simulate the final netlists of run ``release_signoff``: both
-levels built by ``make signoff`` from a clean checkout at commit 63852b6
-(RTL of commit df560dc), the build of release 1.0. They are steps of that
-``make signoff``, and the full logs are ``build/signoff_make/bist.log``,
-``engine_scan.log`` and ``top_scan.log``, with the simulations' own files
-in ``build/bist`` and ``build/scan``. Chain lengths, cycle counts,
-read-backs and the counts of unknown capture bits equal those of run
-``clean_signoff`` on its netlists, and the chain lengths, cycle counts
-and read-backs those of the earlier runs on the netlists of
-``engine_slew`` and ``top_lockups``.
+These runs simulate the final netlists of run ``bist_mend_release``, the
+build of release 1.1 (RTL of commit 4de88f8; record in
+``runs/bist_mend.rst``). They ran by hand on those netlists, with the
+commands that ``flow/signoff.sh`` gives, and their simulations' own files
+are in ``build/bist`` and ``build/scan``. The reads of BIST results next
+to a BIST start and under a core reset are the bench's ``bist_fault``
+run, which sign-off's ``gatesim`` check runs on the final netlists.
 
-The commands, as ``flow/signoff.sh`` gives them::
+The commands::
 
     make bist-sim
     make LEVEL=engine scan-sim SCAN_CAPTURE=1 SCAN_DB=build/engine/final.odb
@@ -22,9 +19,8 @@ The commands, as ``flow/signoff.sh`` gives them::
 BIST
 ====
 
-``make bist-sim`` (``tests/bist``, 693 s beside the top's sign-off run,
-most of it the Verilator build, 3.4 GB largest process)
-starts the march of all 108 memories through the ring, polls
+``make bist-sim`` (``tests/bist``, beside the top's record run and scan
+simulation, most of it the Verilator build) starts the march of all 108 memories through the ring, polls
 ``BIST_STATUS`` until the done bit shows, and reads back every engine's
 ``BIST_RESULT``. The second run sticks bit 17 of ``g_post[5]`` in
 ``u_engine_nw`` at 1 through the memory model's plusargs and must find
@@ -63,21 +59,22 @@ netlist's response, flop by flop. Bits that the synthesized netlist leaves
 unknown are counted, not compared; they are fed by the memories' capture
 registers, which are off the chains (review finding L4).
 
-Engine, ``build/engine/final.odb`` (402 s, beside the engine's sign-off
-run and the top's stages)::
+Engine, ``build/engine/final.odb`` (beside the engine's record run and
+the top's stages)::
 
-    7 chains, 8581 flops, shortest 1225, longest 1226
+    7 chains, 8587 flops, shortest 1226, longest 1227
     LIMIT PASS: no chain over 1400 flops
-    == shift with ring_late      7 of 7 PASS
-    == shift with ring_early     7 of 7 PASS
+    == shift with ring_late      7 passed, 0 failed
+    == shift with ring_early     7 passed, 0 failed
     == capture
-    chain 0 length 1226 known 1202 unknown 24 PASS
-    chain 1 length 1226 known 1211 unknown 15 PASS
-    chain 2 length 1226 known 1173 unknown 53 PASS
-    chain 3 length 1225 known 1183 unknown 42 PASS
-    chain 4 length 1226 known 1199 unknown 27 PASS
-    chain 5 length 1226 known 977 unknown 249 PASS
-    chain 6 length 1226 known 1032 unknown 194 PASS
+    chain 0 length 1227 known 1203 unknown 24 PASS
+    chain 1 length 1226 known 1218 unknown 8 PASS
+    chain 2 length 1227 known 1149 unknown 78 PASS
+    chain 3 length 1227 known 1164 unknown 63 PASS
+    chain 4 length 1227 known 1181 unknown 46 PASS
+    chain 5 length 1226 known 935 unknown 291 PASS
+    chain 6 length 1227 known 1133 unknown 94 PASS
+    7 passed, 0 failed, 7983 bits compared, 604 unknown in the reference
     SCAN SIM PASS
 
 The compare was seen to fail with one gate changed (``_125035_``, NOR2 to
@@ -85,19 +82,20 @@ OR2, ahead of ``bist_fail_reg``) in a copy of the engine netlist of run
 ``engine_closure``: ``chain 3 ... FAIL 1 bits wrong, first bist_fail_reg``.
 
 Top with the four engine netlists, ``build/top/final.odb`` and
-``build/engine/final.odb`` (2,206 s beside the top's sign-off run and the
-BIST simulation, 4.6 GB largest process)::
+``build/engine/final.odb`` (beside the top's record run and the BIST
+simulation)::
 
-    28 chains, 38772 flops, shortest 1383, longest 1385
+    28 chains, 38796 flops, shortest 1385, longest 1386
     LIMIT PASS: no chain over 1400 flops
     == shift with ring_late      28 passed, 0 failed
     == shift with ring_early     28 passed, 0 failed
     == capture
-    28 passed, 0 failed, 34143 bits compared, 4629 unknown in the reference
+    28 passed, 0 failed, 33068 bits compared, 5728 unknown in the reference
     SCAN CAPTURE PASS
     SCAN SIM PASS
 
-The unknown bits per chain run from 14 (chain 22) to 742 (chain 20); the
+The unknown bits per chain run from 8 (chains 1, 15 and 22) to 633
+(chain 20); the
 chains through each engine's posterior-memory write registers carry the
 most. The capture edge has ``ring_clk`` in phase with ``clk``; the runs
 with ``ring_clk`` 2.5 ns late and early are shift only.

@@ -341,3 +341,27 @@ total. A dash is a figure that the run did not measure.
      - sign-off DRC, LVS and routing pass at both levels; the engine's
        router counts 42 after the ECO's reroute with one access retry
      - 36,961 and 174,220 die
+   * - ``bist_mend_build``
+     - engine
+     - ``make signoff`` from a clean checkout at 4de88f8, stopped after
+       the engine's trim stage: high-fanout nets came out of routing over
+       the slew limit, and the ECO's splits and access retry left 975
+       router violations
+     - -440.7 (trim extraction)
+     - -
+     - -
+     - -
+     - router: 975 after the ECO's reroute
+     - 36,961 die
+   * - ``bist_mend_release``
+     - both
+     - both levels built by level at 97e8b9d to 33362dd, the record
+       renewed on each final layout, and both release runs read SIGNOFF
+       PASS (engine at 33362dd, top at ac79cee); release 1.1
+     - +16.2 engine, +60.0 top (sign-off, SS)
+     - 0.0
+     - +4.7 engine, +0.7 top (sign-off, FF)
+     - 0
+     - sign-off DRC, LVS and routing pass at both levels; the engine's
+       ECO routed nothing, the top's reroute ended with 0
+     - 36,961 and 174,220 die
