@@ -107,7 +107,7 @@ Clock insertion delays and skew
 
 The mean clock arrival at the registers after the level's clock pin, at
 each corner, is the insertion delay that the level's timing views carry.
-The figures are sign-off's, from run ``release_signoff``:
+The figures are sign-off's, from run ``bist_mend_release``:
 
 .. include:: generated/clocks.rst
 
@@ -138,7 +138,7 @@ the latest arrival or requirement at SS and the earliest at FF, the worst
 of the four copies. ``make handoff`` puts the result, as the engine's
 context SDC for each mode (``ldpc_engine_context_MODE.sdc``) and as
 ``engine_budgets.csv``, in the engine's folder. Figures of run
-``release_signoff``:
+``bist_mend_release``:
 
 .. include:: generated/budgets.rst
 
@@ -168,7 +168,7 @@ failing memory. The march of all 108 memories takes 5,580 ``clk`` cycles
 from the start write to all done, against 6,000: in the sign-off bench and
 in ``make bist-sim`` on the final netlist of the top with its engines,
 fault-free and with a planted memory fault that the read-back names by
-engine and memory (run ``release_signoff``).
+engine and memory (run ``bist_mend_release``).
 
 Test
 ====
@@ -213,12 +213,12 @@ Memory timing is an estimate
 The memories have a typical view only, read at every corner with a 10%
 cell derate (both levels' SDC), so every slack that starts or ends at a
 memory pin is an estimate at SS and FF. Worst memory paths in the engine's
-sign-off run (``func``, run ``release_signoff``):
+sign-off run (``func``, run ``bist_mend_release``):
 
 .. include:: generated/memory_paths.rst
 
-The engine's worst hold at FF is the memory read enable above, so the
-engine's hold margin at FF rests on the memory's typical hold figure.
+The engine's worst hold at FF (+4.7 ps) is on a scan input and touches no
+memory; the memory paths above rest on the memory's typical figures.
 
 Capture registers off the scan chains
 -------------------------------------
@@ -226,8 +226,8 @@ Capture registers off the scan chains
 The engines' 1,664 read capture registers are plain flops (review finding
 C2), and scan capture loads them from the memories, whose words the
 patterns do not set. ``python3 flow/metrics/capture_cone.py`` on the final
-engine netlist of run ``release_signoff`` finds 3,235 of its 86,165 standard
-cells (3.75%) fed only by capture registers, memory read data and
+engine netlist of run ``bist_mend_release`` finds 3,348 of its 85,835 standard
+cells (3.90%) fed only by capture registers, memory read data and
 constants: no scan pattern can set them, so stuck-at faults there are left
 to the march test and the functional patterns (review finding L4).
 

@@ -1,6 +1,6 @@
-===================================================
+=====================================================
 Scan-shift simulation and four-state reset simulation
-===================================================
+=====================================================
 
 Scan shift
 ==========

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Top placement around the larger engine
-=====================================
+======================================
 
 The top was rebuilt through ``make LEVEL=top place`` (4 threads) after the
 engine outline grew to 191.808 x 174.96 um. The engine's abstract and slow

@@ -1,6 +1,6 @@
-=====================
+======================
 Top routed, first pass
-=====================
+======================
 
 ``make LEVEL=top route VIEW_STAGE=cts`` on 8 threads took the top of
 ``top_clock_tree`` through global route (173 s) and detailed route
